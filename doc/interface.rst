@@ -1,0 +1,487 @@
+=======================
+Inhambane-DDM interface
+=======================
+
+``ddm`` takes a valid-only stream of range-Doppler spectra on its west edge and sends one record of five words for each detected target on a valid/ready stream on its east edge. You configure it and read its detection list over APB3 on the south edge. This document gives what is seen at those ports and registers. The internal rules behind them are in the specification (``doc/spec.rst``).
+
+Cycle numbers count ``clk`` cycles. Cycle 0 of a gate is the cycle in which its last beat (bin 127) is on the input port. All ports are sampled and driven on the rising edge of their clock.
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 8 10 8 50
+
+   * - Name
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - west
+     - Core clock, 115.2 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - west
+     - Core reset, active low, released on ``clk``
+   * - ``in_valid``
+     - in
+     - 1
+     - ``clk``
+     - west
+     - Beat valid
+   * - ``in_sof``
+     - in
+     - 1
+     - ``clk``
+     - west
+     - Frame start, high with bin 0 of a frame's first gate
+   * - ``in_data``
+     - in
+     - 128
+     - ``clk``
+     - west
+     - One Doppler bin of four receive channels
+   * - ``out_ready``
+     - in
+     - 1
+     - ``clk``
+     - east
+     - Sink ready
+   * - ``out_valid``
+     - out
+     - 1
+     - ``clk``
+     - east
+     - Word valid
+   * - ``out_last``
+     - out
+     - 1
+     - ``clk``
+     - east
+     - Fifth word of a record
+   * - ``out_data``
+     - out
+     - 128
+     - ``clk``
+     - east
+     - Record word
+   * - ``pclk``
+     - in
+     - 1
+     -
+     - south
+     - APB clock, 50 MHz, asynchronous to ``clk``
+   * - ``presetn``
+     - in
+     - 1
+     - async
+     - south
+     - APB reset, active low, released on ``pclk``
+   * - ``psel``, ``penable``, ``pwrite``
+     - in
+     - 1 each
+     - ``pclk``
+     - south
+     - APB3 control
+   * - ``paddr``
+     - in
+     - 12
+     - ``pclk``
+     - south
+     - Byte address within the block's window
+   * - ``pwdata``
+     - in
+     - 32
+     - ``pclk``
+     - south
+     - Write data
+   * - ``prdata``
+     - out
+     - 32
+     - ``pclk``
+     - south
+     - Read data
+   * - ``pready``
+     - out
+     - 1
+     - ``pclk``
+     - south
+     - Transfer complete
+   * - ``pslverr``
+     - out
+     - 1
+     - ``pclk``
+     - south
+     - Transfer refused, valid with ``pready``
+   * - ``irq``
+     - out
+     - 1
+     - ``pclk``
+     - south
+     - Interrupt, active-high level
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - north
+     - Scan shift enable, low in functional mode
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - north
+     - Test mode, bypasses the reset synchronizers, low in functional mode
+   * - ``scan_in``
+     - in
+     - 8
+     - shift
+     - north
+     - Scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     - shift
+     - north
+     - Scan chain outputs, low until the chains are stitched
+
+In functional mode you must hold ``scan_en`` and ``test_mode`` low. In shift mode both are high and ``clk`` and ``pclk`` run at 25 MHz. The outputs to the target stream and the APB leave from flip-flops, and ``out_ready`` only enables the output register.
+
+Clocks and resets
+=================
+
+``clk`` runs at 115.2 MHz and ``pclk`` at 50 MHz, and the two are asynchronous. Each reset can be asserted at any time and alone. Its release is synchronized in its own domain, so the logic behind it leaves reset at the second rising edge of its clock after the reset input rises. No port accepts a transfer while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * -
+     - ``rst_n`` alone
+     - ``presetn`` alone
+   * - Cleared
+     - Every core register. The core's configuration copies become zero with ``ENABLE`` 0, and the counters, gate index, frame number, write sequence and FIFO are cleared. A commit pending at the APB side is cancelled.
+     - The APB interface, ``LIST_SEQ``, ``LIST_HI``, ``IRQ_STATUS``, ``IRQ_ENABLE`` and the commit request.
+   * - Kept
+     - The APB side, including the configuration registers and ``IRQ_STATUS``.
+     - The configuration registers and the whole core. Records keep flowing, and a load in progress finishes.
+   * - While low
+     - Beats are dropped and not counted, and ``out_valid`` is low. APB accesses that need the core end at once with ``pslverr``.
+     - Transfers are ignored. ``pready`` is high, ``prdata`` is 0, ``pslverr`` is 0 and ``irq`` is low.
+   * - First access
+     - If ``rst_n`` rises in cycle n, the beat on the port in cycle n+2 is the first that the core can accept. APB accesses that need the core see ``CORE_READY`` 1 only some cycles later, after the crossing.
+     - A transfer whose setup phase starts at the second rising edge of ``pclk`` after ``presetn`` rises, or later, is served normally. You must not start a transfer before that edge, since it may be lost.
+   * - Afterwards
+     - The block is disabled. It waits for a commit and then for ``in_sof``.
+     - ``COMMIT.PENDING`` stays 1 while a load that the core accepted before the reset is still running, and configuration writes and commits are refused until it ends. That load is not acknowledged.
+
+A core reset cuts a record in flight. ``out_valid`` falls with ``rst_n``, and the words not yet sent are lost, so you should discard a record that has not ended with ``out_last`` when ``rst_n`` is asserted. A core reset also ends a core access that is waiting for the core with ``pslverr``.
+
+An APB reset abandons a transfer in progress. Core events that occur while ``presetn`` is low, or whose crossing is under way when it falls, may be lost. Events after the reset set their status bits as usual.
+
+Input stream
+============
+
+``in_data[32c+15:32c]`` is I and ``in_data[32c+31:32c+16]`` is Q of receive channel c (0 to 3), both 16-bit two's complement. A beat is a cycle with ``in_valid`` high, and ``in_sof`` is looked at only in a beat. A range gate is 128 beats, bins 0 to 127 in order, and a frame is a run of gates that begins with an ``in_sof`` beat. The stream has no ready, and the block never stalls it. Beats can come in every cycle, and ``in_valid`` can be low in any cycle.
+
+While the block is enabled, each beat is the next bin of the current gate, and after bin 127 the next beat is bin 0 of the frame's next gate. A beat with ``in_sof`` high always starts a new frame. It is bin 0 of gate 0, the gate number in frame restarts at 0 and the frame number advances. A gate in progress at that beat is abandoned, its bins are not scored, and its gate index passes to the next gate. The block becomes enabled only at the ``in_sof`` beat that loads an enabling commit, so the stream is aligned from the first accepted beat.
+
+A gate completes when its bin-127 beat is accepted, and the gate index (``GATE_INDEX``, 16 bits) and the gate number in frame (10 bits, wrapping) advance. The frame number (16 bits) is 0 for the first frame after a core reset and advances at each later frame start.
+
+A core out of reset drops every beat while it is disabled. This includes the beats while an enabling commit waits for ``in_sof`` and the ``in_sof`` beat that loads a disabling commit. These are stray beats, and ``STRAY_COUNT`` counts them. Beats during a core reset are dropped without being counted.
+
+Target stream
+=============
+
+Each target leaves as a record of five 128-bit words. The first is the header, and words 1 to 4 are the raw input words of bins (shift + TX_OFF[t]) mod 128 of the gate for t = 0 to 3, with the TX_OFF of the gate's frame. ``out_last`` is high with the fifth word.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Header bits
+     - Field
+   * - 17:0
+     - Score, signed
+   * - 38:32
+     - Shift
+   * - 50:48
+     - Target index, 0 for the strongest
+   * - 51
+     - Last target of the gate
+   * - 77:64
+     - Noise estimate
+   * - 105:96
+     - Gate number in frame
+   * - 127:112
+     - Frame number
+
+All other header bits are 0. Gates leave in the order in which they completed, and the targets of a gate leave strongest first. A gate without targets sends nothing.
+
+A transfer is a cycle in which ``out_valid`` and ``out_ready`` are both high. Once ``out_valid`` is high, it stays high and ``out_data`` and ``out_last`` hold until the transfer. ``out_valid`` does not depend on ``out_ready``, and ``out_ready`` can change in any cycle. ``out_valid`` can fall between two words of a record, so you must not expect a record in five consecutive cycles.
+
+Without backpressure, the first header of a gate transfers in cycle 145, and the limit of the specification is 160. A gate's records follow one every five cycles, plus one cycle for each bin read that meets a write of the spectra buffer, and they all leave before the next gate's first header. The block therefore sustains one gate with up to eight targets, 40 words, every 128 cycles.
+
+While ``out_ready`` is low, records wait and extraction falls behind the input. It can lag by up to fourteen completed gates. When bin 0 of the gate fifteen gates ahead of extraction's current gate is accepted, the current gate is retired. A record that has already started completes and is sent whole, each later record of that gate is dropped and counted in ``RETIRED_COUNT``, and a ``RETIRED`` event is raised. No record mixes two gates.
+
+Register map
+============
+
+Registers are 32 bits wide at byte offsets of ``paddr[11:0]``. Bits not listed read 0 and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 17 12 14 48
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x4444_4D01
+     - Block identifier
+   * - 0x004
+     - ``CTRL``
+     - RW config
+     - none
+     - [0] ``ENABLE``, [7:4] ``MAG_SHIFT``
+   * - 0x008
+     - ``THRESHOLD``
+     - RW config
+     - none
+     - [7:0] ``THRESHOLD``, unsigned with 4 fraction bits
+   * - 0x00C
+     - ``TX_OFFSET``
+     - RW config
+     - none
+     - [6:0] ``TX_OFF0``, [14:8] ``TX_OFF1``, [22:16] ``TX_OFF2``, [30:24] ``TX_OFF3``
+   * - 0x010
+     - ``GUARD_OFFSET``
+     - RW config
+     - none
+     - [6:0] ``GUARD_OFF0``, [14:8] ``GUARD_OFF1``, [22:16] ``GUARD_OFF2``, [30:24] ``GUARD_OFF3``. Fields at or beyond ``GUARD_TAPS`` read 0 and ignore writes.
+   * - 0x014
+     - ``COMMIT``
+     - RW
+     - 0
+     - Write [0] = 1 to request a commit. Read [0] ``PENDING``, [1] ``CORE_READY``.
+   * - 0x018
+     - ``IRQ_STATUS``
+     - RW1C
+     - 0
+     - [0] ``FRAME_DONE``, [1] ``COMMIT_DONE``, [2] ``RETIRED``, [3] ``LIST_OVERRUN``
+   * - 0x01C
+     - ``IRQ_ENABLE``
+     - RW
+     - 0
+     - Same bits as ``IRQ_STATUS``
+   * - 0x020
+     - ``FRAME_NUMBER``
+     - RO core
+     - 0
+     - [15:0] number of the last closed frame
+   * - 0x024
+     - ``FRAME_START``
+     - RO core
+     - 0
+     - [15:0] sequence of its first descriptor
+   * - 0x028
+     - ``FRAME_COUNT``
+     - RO core
+     - 0
+     - [15:0] number of its descriptors
+   * - 0x02C
+     - ``WRITE_SEQ``
+     - RO core
+     - 0
+     - [15:0] write sequence W, descriptors written since core reset
+   * - 0x030
+     - ``STRAY_COUNT``
+     - RO core
+     - 0
+     - [15:0] stray beats, wrapping
+   * - 0x034
+     - ``RETIRED_COUNT``
+     - RO core
+     - 0
+     - [15:0] retired records, wrapping
+   * - 0x038
+     - ``GATE_INDEX``
+     - RO core
+     - 0
+     - [15:0] the input's gate index
+   * - 0x03C
+     - ``CORE_STATUS``
+     - RO core
+     - 0
+     - [0] ``ENABLE`` as active in the core, [1] commit staged
+   * - 0x040
+     - ``LIST_SEQ``
+     - RW
+     - 0
+     - [15:0] sequence of the next list read
+   * - 0x044
+     - ``LIST_LO``
+     - RO core
+     -
+     - Reads descriptor ``LIST_SEQ`` and returns its bits 31:0 (section Host list reads)
+   * - 0x048
+     - ``LIST_HI``
+     - RO
+     - 0
+     - [15:0] bits 47:32 of the last good ``LIST_LO`` read
+
+The reset column gives the value after the reset of the register's own side, ``presetn`` for the APB registers and ``rst_n`` for the core registers. The configuration registers have no reset and are undefined until written. After ``presetn``, ``PENDING`` reads the core's commit-busy level, and ``CORE_READY`` follows the core.
+
+The access rules are:
+
+- A configuration write (``CTRL``, ``THRESHOLD``, ``TX_OFFSET``, ``GUARD_OFFSET``) while ``PENDING`` is 1 ends with ``pslverr`` and changes nothing. Configuration registers can be read at any time.
+- A ``COMMIT`` write while ``PENDING`` is 1 or ``CORE_READY`` is 0 ends with ``pslverr``, whatever its data. Otherwise a write with bit 0 high requests a commit, and a write with bit 0 low does nothing.
+- A write to a read-only register ends with ``pslverr`` and has no effect. An access to an unmapped offset, including any offset with ``paddr[1:0]`` not zero, ends with ``pslverr``, has no effect and reads 0.
+- A read of an "RO core" register waits, with ``pready`` low, until the core has copied its live values into a snapshot, and then returns the addressed one. Each such read takes a new snapshot. While ``CORE_READY`` is 0 these reads end at once with ``pslverr`` and read 0, and a read that is waiting when the core enters reset ends the same way.
+- Transfers to the ``pclk``-side registers do not wait for the core. The number of wait states is not specified, so you must wait for ``pready``.
+
+Commit procedure
+================
+
+You change the configuration in these steps:
+
+1. Read ``COMMIT`` until ``CORE_READY`` is 1 and ``PENDING`` is 0.
+2. Write ``CTRL``, ``THRESHOLD``, ``TX_OFFSET`` and ``GUARD_OFFSET``. After power-up you must write all four, because they have no reset. The four transmit offsets must be distinct.
+3. Write 1 to ``COMMIT``. ``PENDING`` rises.
+4. Wait for ``COMMIT_DONE`` in ``IRQ_STATUS``, or for ``PENDING`` to fall.
+
+The core stages the commit a few cycles after the ``COMMIT`` write and loads it at the next ``in_sof`` beat. An ``in_sof`` beat that comes 64 or more ``clk`` cycles after the ``COMMIT`` write has ended loads the commit. For one that comes sooner, the order is free, and the commit loads either at that beat or at the next one. A commit waits as long as the source sends no ``in_sof``, and only a core reset cancels it. A commit with ``ENABLE`` 0 made while the block is disabled loads at once.
+
+The new configuration applies from the first gate of the frame that the loading beat starts, and every gate before it completes with the old one. ``COMMIT_DONE`` is set when the commit is acknowledged, which is when the first gate of the new configuration reaches extraction, with or without targets. A disabling commit is acknowledged once the gates before it have all left extraction. The full rules are in the specification, section Configuration and commit.
+
+Host list reads
+===============
+
+The detection list is a ring of the last 256 target descriptors, written in gate order and, within a gate, strongest first. Each descriptor has a 16-bit sequence number, its place in the write sequence W since core reset. You read descriptors by sequence. Each good ``LIST_LO`` read returns bits 31:0, latches bits 47:32 into ``LIST_HI`` and advances ``LIST_SEQ`` by one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Descriptor bits
+     - Field
+   * - 17:0
+     - Score, signed
+   * - 24:18
+     - Shift
+   * - 27:25
+     - Target index
+   * - 28
+     - Last target of the gate
+   * - 38:29
+     - Gate number in frame
+   * - 42:39
+     - Buffer slot
+   * - 47:43
+     - Frame number[4:0]
+
+To read the frame that has just closed:
+
+1. On ``FRAME_DONE``, read ``FRAME_NUMBER``, ``FRAME_START`` and ``FRAME_COUNT``, then ``FRAME_NUMBER`` again, and repeat if it changed, because another frame may close between the reads.
+2. Write ``FRAME_START`` to ``LIST_SEQ``.
+3. Read ``LIST_LO`` and then ``LIST_HI`` ``FRAME_COUNT`` times.
+
+A ``LIST_LO`` read of sequence s is checked in the core, in the cycle in which the arbiter grants it, against d = (W - s) mod 65536.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - d
+     - Entry
+     - Outcome
+   * - 1 to 256
+     - Held
+     - Data returned, ``LIST_HI`` latched, ``LIST_SEQ`` advanced
+   * - 257 to 32768
+     - Overwritten
+     - ``pslverr``, ``LIST_OVERRUN`` set, ``LIST_SEQ`` kept
+   * - 0, or above 32768
+     - Not yet written
+     - ``pslverr``, no flag, ``LIST_SEQ`` kept
+
+An entry is overwritten by the 256th descriptor written after it. At eight targets per gate that takes 32 gates, which is 4,096 cycles or 35.6 us, so you must finish reading a frame within that time after its first descriptor.
+
+Interrupts
+==========
+
+``irq`` is the OR of ``IRQ_STATUS`` AND ``IRQ_ENABLE``, registered in the ``pclk`` domain. Writing 1 to a status bit clears it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Bit
+     - Set when
+   * - ``FRAME_DONE``
+     - A frame closes (``FRAME_NUMBER``, ``FRAME_START`` and ``FRAME_COUNT`` updated)
+   * - ``COMMIT_DONE``
+     - A commit is acknowledged
+   * - ``RETIRED``
+     - A lagging gate is retired
+   * - ``LIST_OVERRUN``
+     - A ``LIST_LO`` read finds an overwritten entry
+
+A frame closes when the first gate of the next frame is resolved, or when a disabling commit is acknowledged, and a frame in which no gate completed is not reported. Events arrive through a crossing, a few ``clk`` cycles after they occur in the core.
+
+Requests that meet
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 44
+
+   * - Resource
+     - Requests
+     - Outcome
+   * - Spectra buffer bank
+     - Beat write and extraction bin read in one cycle
+     - The write wins, and the read is retried in the next cycle. Within a gate a read waits one cycle at most, and a gate that ``in_sof`` abandons after an even bin can add one more cycle.
+   * - Detection list port
+     - Resolver write, extraction read and host read in one cycle
+     - The resolver first, then extraction, then the host. A refused request is tried again in the next cycle.
+   * - Detection list entry
+     - Host read of an entry and the resolver's overwrite of it
+     - The write goes first, and the read is checked a cycle later against the new W. It then finds the entry overwritten and ends with ``pslverr`` and ``LIST_OVERRUN``.
+   * - Configuration registers
+     - Configuration write while a commit is pending
+     - Refused with ``pslverr``, nothing changes
+   * - ``COMMIT``
+     - Commit while one is pending or while the core is in reset
+     - Refused with ``pslverr``
+   * - Commit and ``in_sof``
+     - ``COMMIT`` write less than 64 cycles before an ``in_sof`` beat
+     - The order is free. The commit loads at that beat or at the next one.
+   * - Record engine
+     - Retirement of a lagging gate while one of its records is in progress
+     - The record in progress completes whole. Later records of the gate are dropped and counted.
+   * - Core registers
+     - Any APB access while the core is in reset
+     - Core accesses (``COMMIT`` writes and RO core reads) end at once with ``pslverr``. The configuration registers remain writable, and the other ``pclk``-side registers work as usual.
+   * - Snapshot
+     - A core value that changes while a read takes its snapshot
+     - The order is free. The read returns the old or the new value.
+   * - ``IRQ_STATUS`` bit
+     - Event and write-1-to-clear in one ``pclk`` cycle
+     - The event wins, and the bit stays set.
+
+Memory map for the top
+======================
+
+The block decodes ``paddr[11:0]`` and takes a 4 KiB window, which the top places at any 4 KiB-aligned base by driving ``psel``. The registers occupy offsets 0x000 to 0x048, and the rest of the window is unmapped and ends with ``pslverr``. The interface is APB3 without ``pprot`` or ``pstrb``, so every write is a full 32-bit word. The SRAMs are not mapped, and the host reaches the detection list only through ``LIST_SEQ``, ``LIST_LO`` and ``LIST_HI``. ``irq`` is an active-high level in the ``pclk`` domain, and the top synchronizes it if it samples it on another clock.

@@ -1,0 +1,522 @@
+# Bench cases for ddm
+
+from ddm_model import (BINS, COMMIT, CORE_STATUS, CTRL, FRAME_COUNT, FRAME_NUMBER, FRAME_START,
+                       GATE_INDEX, GUARD_OFFSET, ID, IRQ_ENABLE, IRQ_STATUS, LIST_HI, LIST_LO,
+                       LIST_SEQ, RETIRED_COUNT, STRAY_COUNT, THRESHOLD, TX_OFFSET, WRITE_SEQ,
+                       Config, covered_bins, score_gate)
+from scenes import (Case, exact_spectrum, noise_word, quiet_scene, random_scene, target_levels,
+                    target_scene)
+
+GATE = BINS
+FIRST_ENTER = 127 + 137
+RELOAD = 90
+
+FRAME_DONE_BIT = 1
+FIRST_ACCESS = 40
+
+WORKLOAD_CONFIG = Config(enable=1, mag_shift=1, threshold=20, tx_off=(0, 17, 45, 82), guard_off=(9, 31, 0, 0))
+
+
+def frame(case, config, counts, sof=True, low=700, high=2400, noise=10):
+    """Send back-to-back gates with the given target counts."""
+    for number, count in enumerate(counts):
+        if count:
+            words, _ = target_scene(case.rng, config, count, low, high, noise)
+        else:
+            words, _ = quiet_scene(case.rng, config, noise)
+        case.gate(words, sof=sof and number == 0, planned=count)
+
+
+def next_commit(sof):
+    """First cycle for the next commit after a frame that starts at sof."""
+    return sof + FIRST_ENTER + RELOAD
+
+
+def status_reads(case, start, addresses, spacing=40):
+    for number, address in enumerate(addresses):
+        case.read(start + number * spacing, address, note="status %#x" % address)
+    return start + len(addresses) * spacing
+
+
+def expect_read(case, op, value):
+    def check(model):
+        result = model.ops[case.ops.index(op)]
+        if result.result_data != value:
+            raise RuntimeError("%s: %s reads %#x, planned %#x" % (case.name, op.note, result.result_data, value))
+    case.checks.append(check)
+
+
+def expect_error(case, op, error):
+    op.expect_error = error
+    return op
+
+
+def workload():
+    case = Case("workload", 101, "Back-to-back gates with eight targets each and no backpressure; "
+                "gives the gate_cycles, targets_per_gate and latency_cycles figures", workload=True)
+    case.power_up()
+    sof = case.configure(FIRST_ACCESS, WORKLOAD_CONFIG)
+    case.until(sof)
+    frame(case, WORKLOAD_CONFIG, [8] * 25, low=700, high=2400, noise=12)
+    end = case.now
+    expect_read(case, case.read(end + 300, WRITE_SEQ, note="write sequence"), 200)
+    expect_read(case, case.read(end + 340, GATE_INDEX, note="gate index"), 25)
+    case.read(end + 380, CORE_STATUS, note="core status")
+    case.finish(440)
+    return case
+
+
+def backpressure():
+    case = Case("backpressure", 202, "out_ready low until extraction lags fifteen gates and lagging "
+                "gates are retired, five-gate frames, header noise estimates that differ gate to gate")
+    config = Config(enable=1, mag_shift=1, threshold=64, tx_off=(0, 23, 51, 90), guard_off=(11, 37, 0, 0))
+    case.power_up()
+    sof = case.configure(FIRST_ACCESS, config)
+    case.until(sof)
+    for number in range(25):
+        count = case.rng.randint(2, 6)
+        noise = case.rng.choice((3, 8, 16, 30))
+        words, _ = target_scene(case.rng, config, count, 300 + 100 * number, 900 + 120 * number, noise)
+        case.gate(words, sof=number % 5 == 0, planned=count)
+    stall = sof + 127 + 150
+    case.hold_ready_low(stall, stall + 16 * GATE)
+    for cycle in range(stall + 16 * GATE, stall + 21 * GATE):
+        if case.rng.random() < 0.6:
+            case.hold_ready_low(cycle, cycle)
+    end = case.now
+    case.idle(900)
+    start = status_reads(case, end + 700, (RETIRED_COUNT, WRITE_SEQ, FRAME_NUMBER, FRAME_START, FRAME_COUNT))
+    case.read(start, IRQ_STATUS, note="interrupt status")
+    case.write(start + 40, IRQ_STATUS, 0xF)
+    expect_read(case, case.read(start + 80, IRQ_STATUS, note="cleared status"), 0)
+
+    def retired(model):
+        if not model.retired_records:
+            raise RuntimeError("backpressure: no gate retired")
+    case.checks.append(retired)
+    case.finish(200)
+    return case
+
+
+def core_reset():
+    case = Case("core_reset", 303, "rst_n alone in mid-traffic with records in flight and a staged "
+                "commit, a beat and APB accesses in the first cycle after the reset, then a new commit")
+    first = Config(enable=1, mag_shift=1, threshold=48, tx_off=(0, 19, 53, 88), guard_off=(7, 33, 0, 0))
+    second = Config(enable=1, mag_shift=2, threshold=40, tx_off=(3, 30, 64, 101), guard_off=(15, 47, 0, 0))
+    third = Config(enable=1, mag_shift=1, threshold=56, tx_off=(0, 26, 61, 95), guard_off=(13, 44, 0, 0))
+    case.power_up()
+    sof = case.configure(FIRST_ACCESS, first)
+    case.until(sof)
+    frame(case, first, [5, 6, 4, 6])
+    case.configure(next_commit(sof), second)
+
+    # Stop in gate 4 at bin 60 with the FIFO full
+    words, _ = target_scene(case.rng, first, 5, 700, 2400, 10)
+    case.gate(words[:60])
+    reset = case.now
+    case.hold_ready_low(reset - 60, reset)
+    for position in range(60, 80):
+        case.beat(words[position], rst_n=0 if position < 68 else 1)
+    rise = reset + 8
+    ready = rise + 2
+    case.read(ready, ID, note="identification after core reset")
+    case.read(ready + 1, FRAME_NUMBER, exact=False, note="status in the first cycle after core reset")
+    expect_read(case, case.read(ready + 150, COMMIT, note="commit after reset"), 2)
+    expect_read(case, case.read(ready + 190, STRAY_COUNT, note="strays after reset"), 10)
+    status_reads(case, ready + 230, (WRITE_SEQ, GATE_INDEX, CORE_STATUS, FRAME_NUMBER))
+    sof = case.configure(ready + 420, third)
+    case.until(sof)
+    frame(case, third, [6, 3, 7, 5])
+    frame(case, third, [4])
+    end = case.now
+    case.idle(400)
+    status_reads(case, end + 300, (FRAME_NUMBER, FRAME_START, FRAME_COUNT, WRITE_SEQ))
+    case.finish(100)
+    return case
+
+
+def apb_reset():
+    case = Case("apb_reset", 404, "presetn alone in mid-traffic and while a commit is pending, "
+                "accesses right after presetn ends, records keep flowing")
+    first = Config(enable=1, mag_shift=1, threshold=48, tx_off=(0, 22, 57, 93), guard_off=(10, 40, 0, 0))
+    second = Config(enable=1, mag_shift=0, threshold=52, tx_off=(1, 27, 66, 104), guard_off=(14, 50, 0, 0))
+    case.power_up()
+    sof = case.configure(FIRST_ACCESS, first)
+    case.until(sof)
+    frame(case, first, [4, 6, 5, 3, 6, 4, 5, 6])
+    case.write(450, IRQ_ENABLE, 0x5)
+    case.write(470, LIST_SEQ, 0x1234)
+    expect_read(case, case.read(490, IRQ_ENABLE, note="interrupt enable"), 0x5)
+
+    # Reset the APB side in mid-traffic
+    after = case.apb_reset(600, 6)
+    expect_read(case, case.read(after, ID, note="identification after presetn"), 0x44444D01)
+    expect_read(case, case.read(640, IRQ_ENABLE, note="interrupt enable after presetn"), 0)
+    expect_read(case, case.read(670, LIST_SEQ, note="list sequence after presetn"), 0)
+    expect_read(case, case.read(700, IRQ_STATUS, note="interrupt status after presetn"), 0)
+    expect_read(case, case.read(710, TX_OFFSET, note="configuration kept through presetn"), 0x5D391600)
+
+    # Reset the APB side while a commit waits for in_sof
+    commit = 760
+    case.configure(commit - 40, second)
+    after = case.apb_reset(commit + 60, 6)
+    expect_error(case, case.write(after, CTRL, 0x21, note="configuration write while the load runs"), 1)
+    expect_read(case, case.read(commit + 100, COMMIT, note="pending after presetn"), 3)
+    expect_error(case, case.write(commit + 140, THRESHOLD, 0x10, note="threshold write while loading"), 1)
+    expect_error(case, case.write(commit + 170, COMMIT, 1, note="commit while loading"), 1)
+    expect_read(case, case.read(commit + 200, THRESHOLD, note="threshold unchanged"), second.threshold)
+    sof = case.now
+    frame(case, second, [5, 4, 6, 5])
+    done = sof + FIRST_ENTER + 150
+    expect_read(case, case.read(done, COMMIT, note="commit finished"), 2)
+    expect_error(case, case.write(done + 40, THRESHOLD, 0x30, note="write after the load"), 0)
+    expect_read(case, case.read(done + 80, THRESHOLD, note="threshold written"), 0x30)
+    end = case.now
+    case.idle(400)
+    status_reads(case, end + 300, (FRAME_NUMBER, FRAME_START, FRAME_COUNT, WRITE_SEQ))
+    case.finish(100)
+    return case
+
+
+def frames():
+    case = Case("frames", 505, "in_sof in mid-gate with the gate index reused, stray beats while "
+                "disabled and while an enable waits, one-gate and five-gate frames back to back")
+    config = Config(enable=1, mag_shift=1, threshold=48, tx_off=(0, 18, 47, 86), guard_off=(8, 29, 0, 0))
+    case.power_up()
+
+    # Strays before any commit, one of them with in_sof
+    case.until(20)
+    for position in range(10):
+        case.beat(noise_word(case.rng, 50), sof=int(position == 5))
+    sof = case.configure(60, config)
+
+    # Strays while the enable waits for in_sof
+    case.until(150)
+    for position in range(10):
+        case.beat(noise_word(case.rng, 50))
+    case.until(sof)
+    expect_read(case, case.read(sof + 140, STRAY_COUNT, note="strays"), 20)
+    words, _ = target_scene(case.rng, config, 4, 700, 2400, 10)
+    case.gate(words, sof=True, planned=4)
+    words, _ = target_scene(case.rng, config, 6, 700, 2400, 10)
+    case.gate(words, planned=6, gap_at=40, gap=5)
+    frame(case, config, [3, 8, 5], sof=False)
+
+    # Abandon gate 1 of the next frame at bin 60
+    frame(case, config, [5])
+    words, _ = target_scene(case.rng, config, 7, 700, 2400, 10)
+    case.gate(words[:60])
+    frame(case, config, [6, 2])
+
+    # One-gate frames back to back
+    for count in (3, 8, 1, 5):
+        frame(case, config, [count])
+
+    # Five-gate frames
+    frame(case, config, [2, 6, 4, 7, 3])
+    frame(case, config, [5, 0, 8, 4, 6])
+    end = case.now
+    case.idle(400)
+    status_reads(case, end + 300, (FRAME_NUMBER, FRAME_START, FRAME_COUNT, GATE_INDEX, WRITE_SEQ, STRAY_COUNT))
+    case.finish(100)
+    return case
+
+
+def resolver_scene_three(config, offset):
+    """Candidates B (10), C (30) and A (70) with C sharing a bin with each."""
+    levels = target_levels([((10 + offset) % BINS, 1600), ((30 + offset) % BINS, 1200),
+                            ((70 + offset) % BINS, 1000)], config.tx_off)
+    return exact_spectrum(levels)
+
+
+def resolver_scene_ghosts(rng, config, offset, attempts=5000):
+    """One strong target whose ghosts come first and seven weaker real targets."""
+    strong = 100
+    for _ in range(attempts):
+        shifts = [strong]
+        used = covered_bins(strong, config.tx_off)
+        while len(shifts) < 8:
+            shift = rng.randrange(BINS)
+            bins = covered_bins(shift, config.tx_off)
+            if not bins & used:
+                shifts.append(shift)
+                used |= bins
+        targets = [(strong, 4000)] + [(shift, 4 * rng.randint(110, 300)) for shift in shifts[1:]]
+        targets = [((shift + offset) % BINS, level) for shift, level in targets]
+        words = exact_spectrum(target_levels(targets, config.tx_off))
+        result = score_gate(words, [0] * BINS, config)
+        kept = sorted(shift for shift, _ in result.targets)
+        ghosts = [shift for shift, score in result.candidates
+                  if score > min(level for _, level in targets) * 4 and shift not in kept]
+        if kept == sorted(shift for shift, _ in targets) and len(ghosts) >= 7:
+            return words
+    raise RuntimeError("no ghost scene")
+
+
+def resolver_scene_five(offset):
+    targets = [((shift + offset) % BINS, 1000) for shift in (0, 4, 8, 12)] + [((15 + offset) % BINS, 200)]
+    config_offsets = (0, 21, 42, 63)
+    return exact_spectrum(target_levels(targets, config_offsets))
+
+
+def resolver():
+    case = Case("resolver", 606, "resolver scenes with shared bins in two Doppler positions each, "
+                "and a gate with more than sixteen candidates")
+    three = Config(enable=1, mag_shift=0, threshold=255, tx_off=(0, 20, 50, 90), guard_off=(3, 115, 0, 0))
+    ghosts = Config(enable=1, mag_shift=0, threshold=64, tx_off=(0, 24, 56, 96), guard_off=(12, 40, 0, 0))
+    five = Config(enable=1, mag_shift=0, threshold=64, tx_off=(0, 21, 42, 63), guard_off=(84, 105, 0, 0))
+    case.power_up()
+
+    sof = case.configure(FIRST_ACCESS, three)
+    case.until(sof)
+    for number, offset in enumerate((0, 100)):
+        case.gate(resolver_scene_three(three, offset), sof=number == 0, planned=1)
+
+    sof = case.configure(next_commit(sof), ghosts)
+    case.until(sof)
+    for number, offset in enumerate((0, 64)):
+        case.gate(resolver_scene_ghosts(case.rng, ghosts, offset), sof=number == 0, planned=8)
+
+    sof = case.configure(next_commit(sof), five)
+    case.until(sof)
+    for number, offset in enumerate((0, 37)):
+        case.gate(resolver_scene_five(offset), sof=number == 0, planned=5)
+    dense = exact_spectrum([4 * case.rng.randint(100, 1000) if case.rng.random() < 0.3 else 0
+                            for _ in range(BINS)])
+    case.gate(dense, planned=None)
+
+    def check(model):
+        for gate in model.gates[:2]:
+            shifts = [shift for shift, _ in gate.result.targets]
+            wanted = [(10 + 100 * gate.number) % BINS]
+            if shifts != wanted:
+                raise RuntimeError("resolver: three-candidate scene gives %s" % shifts)
+        for gate in model.gates[4:6]:
+            shifts = sorted(shift for shift, _ in gate.result.targets)
+            offset = 37 * (gate.number)
+            wanted = sorted((shift + offset) % BINS for shift in (0, 4, 8, 12, 15))
+            if shifts != wanted:
+                raise RuntimeError("resolver: five-target scene gives %s" % shifts)
+        if len(model.gates[6].result.candidates) <= 16:
+            raise RuntimeError("resolver: dense gate has %d candidates" % len(model.gates[6].result.candidates))
+    case.checks.append(check)
+    end = case.now
+    case.idle(400)
+    status_reads(case, end + 300, (WRITE_SEQ, FRAME_NUMBER, FRAME_COUNT))
+    case.finish(100)
+    return case
+
+
+def commit():
+    case = Case("commit", 707, "commits between back-to-back frames with and without backpressure, "
+                "old offsets kept for the old frame's last gate, a commit whose frame has no targets, "
+                "a disabling commit")
+    old = Config(enable=1, mag_shift=0, threshold=64, tx_off=(0, 21, 42, 63), guard_off=(84, 105, 0, 0))
+    new = Config(enable=1, mag_shift=1, threshold=48, tx_off=(0, 20, 40, 60), guard_off=(10, 30, 0, 0))
+    blind = Config(enable=1, mag_shift=1, threshold=255, tx_off=(0, 20, 40, 60), guard_off=(10, 30, 0, 0))
+    lower = Config(enable=1, mag_shift=2, threshold=40, tx_off=(0, 33, 61, 100), guard_off=(17, 80, 0, 0))
+    moved = Config(enable=1, mag_shift=1, threshold=48, tx_off=(5, 30, 77, 120), guard_off=(50, 99, 0, 0))
+    off = Config(enable=0, mag_shift=0, threshold=48, tx_off=(5, 30, 77, 120), guard_off=(50, 99, 0, 0))
+    again = Config(enable=1, mag_shift=1, threshold=44, tx_off=(2, 25, 70, 111), guard_off=(40, 90, 0, 0))
+    case.power_up()
+
+    # Old offsets up to the last gate of the frame
+    sof = case.configure(FIRST_ACCESS, old)
+    case.until(sof)
+    frame(case, old, [5, 3, 6], low=500, high=1500)
+    case.gate(exact_spectrum(target_levels([(106, 1000)], old.tx_off)), planned=1)
+    case.configure(next_commit(sof), new)
+    sof = case.now
+    frame(case, new, [6, 4, 7, 5])
+
+    # A frame without targets
+    case.configure(next_commit(sof), blind)
+    sof = case.now
+    frame(case, blind, [0, 0, 0, 0])
+
+    # Lower threshold with backpressure across the next commit
+    case.configure(next_commit(sof), lower)
+    sof = case.now
+    frame(case, lower, [7, 8, 6, 8])
+    case.hold_ready_low(sof + 300, sof + 600)
+    for cycle in range(sof + 600, sof + 1100):
+        if case.rng.random() < 0.5:
+            case.hold_ready_low(cycle, cycle)
+    case.configure(next_commit(sof), moved)
+    sof = case.now
+    frame(case, moved, [5, 6, 4, 6, 3])
+
+    # Disable, then enable again
+    case.configure(sof + 420, off)
+    stray = case.now
+    for position in range(20):
+        case.beat(noise_word(case.rng, 40), sof=int(position == 0))
+    case.idle(500)
+    quiet = case.now - 150
+    expect_read(case, case.read(quiet, CORE_STATUS, note="disabled"), 0)
+    expect_read(case, case.read(quiet + 40, COMMIT, note="disabling commit finished"), 2)
+    expect_read(case, case.read(quiet + 80, STRAY_COUNT, note="strays after disabling"), 20)
+    status_reads(case, quiet + 120, (FRAME_NUMBER, FRAME_START, FRAME_COUNT, GATE_INDEX))
+    sof = case.configure(case.now + 100, again)
+    case.until(sof)
+    frame(case, again, [4, 6])
+    case.idle(300)
+
+    def check(model):
+        last_old = model.gates[3].result
+        if [(shift, score) for shift, score in last_old.candidates if shift == 127] != [(127, 3000)]:
+            raise RuntimeError("commit: shift 127 of the old frame does not score 3000")
+        if last_old.targets != [(106, 4000)]:
+            raise RuntimeError("commit: old frame's last gate gives %s" % last_old.targets)
+    case.checks.append(check)
+    case.finish(100)
+    return case
+
+
+def host():
+    case = Case("host", 808, "register reads and writes, list reads of a whole frame, overwritten and "
+                "unwritten list entries, interrupt status and enable, pslverr cases")
+    config = Config(enable=1, mag_shift=1, threshold=40, tx_off=(0, 29, 58, 99), guard_off=(14, 71, 0, 0))
+    case.power_up()
+
+    # Register fields and error responses
+    expect_read(case, case.read(50, ID, note="identification"), 0x44444D01)
+    case.write(70, CTRL, 0xFFFFFFFF)
+    case.write(80, THRESHOLD, 0x1FF)
+    case.write(90, TX_OFFSET, 0xFFFFFFFF)
+    case.write(100, GUARD_OFFSET, 0xFFFFFFFF)
+    expect_read(case, case.read(110, CTRL, note="control fields"), 0xF1)
+    expect_read(case, case.read(120, THRESHOLD, note="threshold field"), 0xFF)
+    expect_read(case, case.read(130, TX_OFFSET, note="offset fields"), 0x7F7F7F7F)
+    expect_read(case, case.read(140, GUARD_OFFSET, note="guard fields"), 0x7F7F)
+    expect_read(case, case.read(150, 0x04C, note="unmapped read"), 0)
+    expect_error(case, case.read(160, 0x800, note="unmapped read high"), 1)
+    expect_error(case, case.write(170, 0x100, 0x1, note="unmapped write"), 1)
+    expect_error(case, case.write(180, ID, 0x1, note="identification write"), 1)
+    expect_error(case, case.write(190, FRAME_COUNT, 0x1, note="status write"), 1)
+    expect_error(case, case.write(230, LIST_HI, 0x1, note="list high write"), 1)
+    expect_error(case, case.write(240, LIST_LO, 0x1, note="list low write"), 1)
+    expect_read(case, case.read(250, IRQ_STATUS, note="interrupt status at start"), 0)
+    case.write(260, IRQ_ENABLE, 0xF)
+    expect_read(case, case.read(270, IRQ_ENABLE, note="interrupt enable"), 0xF)
+    expect_read(case, case.read(280, COMMIT, note="commit idle"), 2)
+
+    # Commit with refused writes while it is pending
+    sof = case.configure(330, config)
+    commit = sof - 100
+    expect_read(case, case.read(commit + 10, COMMIT, note="commit pending"), 3)
+    expect_error(case, case.write(commit + 20, THRESHOLD, 0x11, note="write while pending"), 1)
+    expect_error(case, case.write(commit + 30, COMMIT, 1, note="commit while pending"), 1)
+    expect_read(case, case.read(commit + 40, THRESHOLD, note="threshold kept"), config.threshold)
+    case.until(sof)
+    frame(case, config, [5, 3, 6])
+    second = case.now
+    frame(case, config, [8] * 33)
+
+    # Whole first frame through the list registers
+    closed = second + 127 + 136
+    start = status_reads(case, closed + 100, (FRAME_NUMBER, FRAME_START, FRAME_COUNT))
+    case.write(start, LIST_SEQ, 0)
+    for number in range(14):
+        case.read(start + 20 + 60 * number, LIST_LO, note="list low %d" % number)
+        case.read(start + 60 + 60 * number, LIST_HI, note="list high %d" % number)
+    start += 20 + 60 * 14
+    expect_read(case, case.read(start, LIST_SEQ, note="list sequence after the frame"), 14)
+
+    # Interrupt status and clear
+    case.read(start + 20, IRQ_STATUS, note="interrupt status")
+    case.write(start + 40, IRQ_STATUS, FRAME_DONE_BIT)
+    case.read(start + 60, IRQ_STATUS, note="interrupt status after clear")
+
+    # An entry not yet written
+    case.write(start + 100, LIST_SEQ, 1000)
+    expect_error(case, case.read(start + 120, LIST_LO, note="unwritten entry"), 1)
+    expect_read(case, case.read(start + 160, LIST_SEQ, note="list sequence kept"), 1000)
+
+    # An overwritten entry, then the newest one
+    end = case.now
+    case.write(end + 300, LIST_SEQ, 2)
+    expect_error(case, case.read(end + 320, LIST_LO, note="overwritten entry"), 1)
+    case.read(end + 360, IRQ_STATUS, note="interrupt status after overrun")
+    case.write(end + 380, LIST_SEQ, 277)
+    expect_error(case, case.read(end + 400, LIST_LO, note="newest entry"), 0)
+    case.read(end + 440, LIST_HI, note="newest entry high")
+    status_reads(case, end + 480, (WRITE_SEQ, GATE_INDEX, STRAY_COUNT, RETIRED_COUNT, CORE_STATUS))
+    case.idle(end + 700 - case.now)
+    frame(case, config, [2])
+    end = case.now
+    case.idle(400)
+    status_reads(case, end + 300, (FRAME_NUMBER, FRAME_START, FRAME_COUNT))
+    case.finish(100)
+    return case
+
+
+def stall():
+    case = Case("stall", 909, "back-to-back gates with eight targets and out_ready low from cycle 150 "
+                "to 450 after one gate; the lag must shrink")
+    case.power_up()
+    sof = case.configure(FIRST_ACCESS, WORKLOAD_CONFIG)
+    case.until(sof)
+    frame(case, WORKLOAD_CONFIG, [8] * 14, low=700, high=2400, noise=12)
+    last = sof + 2 * GATE + 127
+    case.hold_ready_low(last + 150, last + 450)
+
+    def check(model):
+        first = {}
+        header_next = True
+        for cycle, end, data in model.transfers:
+            if header_next:
+                first.setdefault(data >> 96 & 0x3FF, cycle)
+            header_next = bool(end)
+        latency = [first[gate.number] - gate.last_cycle for gate in model.gates]
+        if max(latency) <= 160 or max(latency[6:]) > 160:
+            raise RuntimeError("stall: latencies %s" % latency)
+    case.checks.append(check)
+    end = case.now
+    case.idle(400)
+    status_reads(case, end + 300, (WRITE_SEQ, RETIRED_COUNT))
+    case.finish(100)
+    return case
+
+
+def random_config(rng, adjacent=False):
+    while True:
+        if adjacent:
+            base = rng.randrange(BINS)
+            offsets = [base, (base + 1) % BINS] + rng.sample(range(BINS), 2)
+        else:
+            offsets = rng.sample(range(BINS), 4)
+        if len(set(offsets)) == 4:
+            break
+    rng.shuffle(offsets)
+    return Config(enable=1, mag_shift=rng.randint(0, 3), threshold=rng.randint(32, 80),
+                  tx_off=tuple(offsets), guard_off=tuple(rng.sample(range(BINS), 2)) + (0, 0))
+
+
+def random_case():
+    case = Case("random", 1010, "random scenes, offsets, thresholds and out_ready patterns")
+    case.power_up()
+    start = FIRST_ACCESS
+    for number in range(3):
+        config = random_config(case.rng, adjacent=number == 1)
+        sof = max(case.configure(start, config), case.now)
+        case.until(sof)
+        for gate in range(case.rng.randint(5, 7)):
+            count = case.rng.randint(0, 12)
+            words, _ = random_scene(case.rng, config, count, 300, 4000, case.rng.choice((4, 10, 30)))
+            case.gate(words, sof=gate == 0)
+        start = next_commit(sof) + 100
+    end = case.now
+    cycle = 400
+    while cycle < end + 200:
+        length = case.rng.randint(1, 60)
+        if case.rng.random() < 0.3:
+            case.hold_ready_low(cycle, cycle + length - 1)
+        cycle += length
+    case.idle(600)
+    status_reads(case, end + 500, (WRITE_SEQ, FRAME_NUMBER, FRAME_START, FRAME_COUNT, RETIRED_COUNT))
+    case.finish(100)
+    return case
+
+
+ALL = [workload, backpressure, core_reset, apb_reset, frames, resolver, commit, host, stall, random_case]

@@ -1,0 +1,288 @@
+#!/usr/bin/env python3
+# Self-checks of the ddm model
+
+import random
+import sys
+import traceback
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+from ddm_model import (BINS, COMMIT, CORE_STATUS, LIST_LO, LIST_SEQ, STRAY_COUNT, Config,
+                       bank_of, beat_magnitude, header_word,
+                       pack_descriptor, resolve_order_free, resolve_per_bin, score_gate, simulate,
+                       unpack_descriptor)
+from scenes import Case, exact_spectrum, noise_word, pack_channels, target_levels, target_scene
+
+TESTS = []
+
+
+def test(function):
+    TESTS.append(function)
+    return function
+
+
+def one_target_case(name, seed, count=1, gates=1, ready=None):
+    config = Config(enable=1, mag_shift=1, threshold=48, tx_off=(0, 19, 53, 88), guard_off=(7, 33, 0, 0))
+    case = Case(name, seed, "")
+    case.power_up()
+    sof = case.configure(20, config)
+    case.until(sof)
+    for number in range(gates):
+        words, _ = target_scene(case.rng, config, count, 700, 2400, 10)
+        case.gate(words, sof=number == 0, planned=count)
+    if ready:
+        case.hold_ready_low(*ready)
+    case.finish(600)
+    return case, simulate(case.stim, case.ops)
+
+
+@test
+def magnitude_arithmetic():
+    assert beat_magnitude(pack_channels([-32768, 0] + [0] * 6), 0) == 16383
+    assert beat_magnitude(pack_channels([-32768, 0] + [0] * 6), 1) == 16383
+    assert beat_magnitude(pack_channels([-32768, 0] + [0] * 6), 2) == 8192
+    assert beat_magnitude(pack_channels([100, -60] * 4), 0) == 4 * (100 + 30)
+    assert beat_magnitude(pack_channels([-7, 7] * 4), 0) == 4 * (7 + 3)
+    assert beat_magnitude(pack_channels([32767, 32767] * 4), 15) == (4 * (32767 + 16383)) >> 15
+    assert beat_magnitude(pack_channels([4000, 0] * 4), 0) == 16000
+    assert beat_magnitude(pack_channels([4096, 0] * 4), 0) == 16383
+
+
+@test
+def resolver_rules_agree():
+    rng = random.Random(1)
+    for _ in range(3000):
+        offsets = rng.sample(range(BINS), 4)
+        count = rng.choice((2, 8, 17, 40, 128))
+        shifts = sorted(rng.sample(range(BINS), count))
+        scores = [rng.choice((rng.randint(1, 40), rng.randint(1, 5000))) for _ in shifts]
+        candidates = list(zip(shifts, scores))
+        assert resolve_per_bin(candidates, offsets) == resolve_order_free(candidates, offsets)
+
+
+@test
+def resolver_kept_targets_share_no_bin():
+    rng = random.Random(2)
+    for _ in range(500):
+        offsets = rng.sample(range(BINS), 4)
+        candidates = [(shift, rng.randint(1, 100)) for shift in range(BINS)]
+        kept = resolve_per_bin(candidates, offsets)
+        assert len(kept) <= 32
+        used = set()
+        for shift, _ in kept:
+            bins = {(shift + offset) % BINS for offset in offsets}
+            assert not bins & used
+            used |= bins
+
+
+@test
+def resolver_three_candidates():
+    offsets = (0, 20, 50, 90)
+    for move in (0, 100):
+        candidates = sorted([((10 + move) % BINS, 150), ((30 + move) % BINS, 120), ((70 + move) % BINS, 100)])
+        assert resolve_per_bin(candidates, offsets) == [((10 + move) % BINS, 150)]
+
+
+@test
+def resolver_five_targets():
+    config = Config(enable=1, mag_shift=0, threshold=64, tx_off=(0, 21, 42, 63), guard_off=(84, 105, 0, 0))
+    for move in (0, 37):
+        targets = [((shift + move) % BINS, 1000) for shift in (0, 4, 8, 12)] + [((15 + move) % BINS, 200)]
+        result = score_gate(exact_spectrum(target_levels(targets, config.tx_off)), [0] * BINS, config)
+        assert result.noise == 131 and result.threshold == 524
+        assert sorted(result.targets) == sorted((shift, 4000 if level == 1000 else 800) for shift, level in targets)
+        assert len(result.candidates) > 16
+
+
+@test
+def resolver_old_offsets_at_shift_127():
+    old = Config(enable=1, mag_shift=0, threshold=64, tx_off=(0, 21, 42, 63), guard_off=(84, 105, 0, 0))
+    new = Config(enable=1, mag_shift=0, threshold=64, tx_off=(0, 20, 40, 60), guard_off=(84, 105, 0, 0))
+    words = exact_spectrum(target_levels([(106, 1000)], old.tx_off))
+    result = score_gate(words, [0] * BINS, old)
+    assert (127, 3000) in result.candidates
+    assert result.targets == [(106, 4000)]
+    assert (127, 3000) in resolve_per_bin(result.candidates, new.tx_off)
+
+
+@test
+def descriptor_and_header_fields():
+    descriptor = pack_descriptor(-5, 100, 7, 1, 1023, 15, 0x3F)
+    fields = unpack_descriptor(descriptor)
+    assert fields == {"score": -5, "shift": 100, "index": 7, "last": 1, "gate_number": 1023, "slot": 15, "frame": 0x1F}
+    assert descriptor >> 48 == 0
+    header = header_word(descriptor, 0x3FFF, 1023, 0xBEEF)
+    assert header & 0x3FFFF == 0x3FFFB
+    assert header >> 32 & 0x7F == 100 and header >> 48 & 7 == 7 and header >> 51 & 1 == 1
+    assert header >> 64 & 0x3FFF == 0x3FFF and header >> 96 & 0x3FF == 1023 and header >> 112 == 0xBEEF
+    assert header & ~((0x3FFFF) | 0x7F << 32 | 0xF << 48 | 0x3FFF << 64 | 0x3FF << 96 | 0xFFFF << 112) == 0
+
+
+@test
+def bank_mapping():
+    for index in range(16):
+        banks = [bank_of(index, position) for position in range(BINS)]
+        assert all(a != b for a, b in zip(banks, banks[1:]))
+        assert {bank >> 1 for bank in banks} == {index & 1}
+        assert [bank_of(index + 4, position) for position in range(BINS)] == banks
+        assert all(bank_of(index + 2, position) != bank for position, bank in enumerate(banks))
+
+
+@test
+def single_target_timeline():
+    case, model = one_target_case("timeline", 3)
+    gate = model.gates[0]
+    assert [name for _, name, _ in model.events if name == "enter"] == ["enter"]
+    enter = next(cycle for cycle, name, _ in model.events if name == "enter")
+    header = next(cycle for cycle, name, _ in model.events if name == "header")
+    assert enter == gate.last_cycle + 137
+    assert header == gate.last_cycle + 141
+    assert model.transfers[0][0] == gate.last_cycle + 145
+    assert [t[0] - model.transfers[0][0] for t in model.transfers] == [0, 1, 2, 3, 4]
+    assert [t[1] for t in model.transfers] == [0, 0, 0, 0, 1]
+    shift = gate.result.targets[0][0]
+    for t, word in enumerate(model.transfers[1:]):
+        position = (shift + gate.config.tx_off[t]) % BINS
+        assert word[2] == case.stim[gate.last_cycle - 127 + position].in_data
+
+
+@test
+def back_to_back_latency():
+    case, model = one_target_case("latency", 4, count=8, gates=10)
+    first = {}
+    header_next = True
+    for cycle, last, data in model.transfers:
+        if header_next:
+            first.setdefault(data >> 96 & 0x3FF, cycle)
+        header_next = bool(last)
+    assert len(model.transfers) == 10 * 8 * 5
+    assert all(first[gate.number] - gate.last_cycle == 145 for gate in model.gates)
+
+
+@test
+def reads_retry_after_a_conflict():
+    case, model = one_target_case("conflict", 5, count=8, gates=10)
+    conflicts = 0
+    for cycle, entry in enumerate(model.buffer_trace):
+        if entry and entry[1] and entry[1][0] == "bin" and not entry[1][3]:
+            conflicts += 1
+            write = entry[0]
+            assert bank_of(write[0], write[1]) == bank_of(entry[1][1], entry[1][2])
+            following = model.buffer_trace[cycle + 1][1]
+            assert following[:3] == entry[1][:3] and following[3]
+    assert conflicts > 0
+
+
+@test
+def retirement_after_fifteen_gates():
+    case, model = one_target_case("retire", 6, count=3, gates=24, ready=(400, 3200))
+    assert model.retired_records
+    for index, dropped in model.retired_records:
+        assert 0 < dropped <= 3
+    retired = sum(dropped for _, dropped in model.retired_records)
+    records = len(model.transfers) // 5
+    assert records + retired == 24 * 3
+    lags = [value for cycle, name, value in model.events if name == "retire"]
+    assert lags == sorted(lags)
+
+
+@test
+def backpressure_holds_order():
+    case, model = one_target_case("order", 7, count=5, gates=8, ready=(420, 900))
+    _, free = one_target_case("order", 7, count=5, gates=8)
+    assert [t[1:] for t in model.transfers] == [t[1:] for t in free.transfers]
+    for cycle, _, _ in model.transfers:
+        assert case.stim[cycle].out_ready
+
+
+@test
+def core_reset_accepts_the_third_line():
+    config = Config(enable=1, mag_shift=0, threshold=48, tx_off=(0, 19, 53, 88), guard_off=(7, 33, 0, 0))
+    case = Case("reset", 8, "")
+    case.power_up()
+    case.until(100)
+    case.idle(5, rst_n=0)
+    rise = case.now
+    for _ in range(6):
+        case.beat(noise_word(case.rng, 5))
+    case.read(rise + 200, STRAY_COUNT)
+    case.finish(100)
+    model = simulate(case.stim, case.ops)
+    assert model.ops[-1].result_data == 4
+
+
+@test
+def list_read_classes():
+    case, model = one_target_case("classes", 9, count=4, gates=3)
+    base = len(case.stim)
+    case.idle(400)
+    for number, sequence in enumerate((0, 11, 12, 13, 0x9000)):
+        case.write(base + 40 * number, LIST_SEQ, sequence)
+        case.read(base + 40 * number + 10, LIST_LO)
+    model = simulate(case.stim, case.ops)
+    results = [(op.result_data, op.result_error) for op in model.ops if op.address == LIST_LO]
+    assert results[0][1] == 0 and results[1][1] == 0
+    assert results[2][1] == 1 and results[3][1] == 1 and results[4][1] == 1
+    overruns = [value for _, name, value in model.events if name == "list_overrun"]
+    assert overruns == [0x9000] and model.irq_status & 8
+    assert results[0][0] == model.ring[0] & 0xFFFFFFFF
+    assert model.list_seq == 0x9000 and model.list_hi == model.ring[11] >> 32
+
+
+@test
+def disabling_commit_waits_for_empty_pipeline():
+    case = Case("disable", 10, "")
+    config = Config(enable=1, mag_shift=1, threshold=48, tx_off=(0, 19, 53, 88), guard_off=(7, 33, 0, 0))
+    case.power_up()
+    sof = case.configure(20, config)
+    case.until(sof)
+    for number in range(4):
+        words, _ = target_scene(case.rng, config, 6, 700, 2400, 10)
+        case.gate(words, sof=number == 0)
+    case.configure(sof + 400, Config(enable=0, tx_off=(0, 1, 2, 3)))
+    case.beat(noise_word(case.rng, 5), sof=1)
+    case.idle(800)
+    case.read(case.now - 100, CORE_STATUS)
+    case.finish(100)
+    model = simulate(case.stim, case.ops)
+    done = [cycle for cycle, name, _ in model.events if name == "commit_done"]
+    finish = [cycle for cycle, name, _ in model.events if name == "finish"]
+    assert len(done) == 2 and done[1] == finish[-1] + 1
+    assert model.ops[-1].result_data == 0
+    assert [name for _, name, _ in model.events].count("frame_done") == 1
+
+
+@test
+def commit_refused_while_pending():
+    case = Case("pending", 11, "")
+    config = Config(enable=1, mag_shift=1, threshold=48, tx_off=(0, 19, 53, 88), guard_off=(7, 33, 0, 0))
+    case.power_up()
+    case.configure(20, config)
+    case.write(70, COMMIT, 1)
+    case.read(80, COMMIT)
+    case.finish(100)
+    model = simulate(case.stim, case.ops)
+    assert model.ops[-2].result_error == 1
+    assert model.ops[-1].result_data == 3
+
+
+def main():
+    passed = 0
+    failed = 0
+    for function in TESTS:
+        try:
+            function()
+        except Exception:
+            failed += 1
+            print("FAIL %s" % function.__name__)
+            traceback.print_exc()
+        else:
+            passed += 1
+            print("pass %s" % function.__name__)
+    print("%d passed, %d failed" % (passed, failed))
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
