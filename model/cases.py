@@ -14,7 +14,7 @@ RELOAD = 90
 FRAME_DONE_BIT = 1
 FIRST_ACCESS = 40
 
-WORKLOAD_CONFIG = Config(enable=1, mag_shift=1, threshold=20, tx_off=(0, 17, 45, 82), guard_off=(9, 31, 0, 0))
+WORKLOAD_CONFIG = Config(enable=1, mag_shift=1, threshold=20, tx_off=(0, 17, 45, 82), guard_off=(9, 0, 0, 0))
 
 
 def frame(case, config, counts, sof=True, low=700, high=2400, noise=10):
@@ -69,7 +69,7 @@ def workload():
 def backpressure():
     case = Case("backpressure", 202, "out_ready low until extraction lags fifteen gates and lagging "
                 "gates are retired, five-gate frames, header noise estimates that differ gate to gate")
-    config = Config(enable=1, mag_shift=1, threshold=64, tx_off=(0, 23, 51, 90), guard_off=(11, 37, 0, 0))
+    config = Config(enable=1, mag_shift=1, threshold=64, tx_off=(0, 23, 51, 90), guard_off=(11, 0, 0, 0))
     case.power_up()
     sof = case.configure(FIRST_ACCESS, config)
     case.until(sof)
@@ -101,9 +101,9 @@ def backpressure():
 def core_reset():
     case = Case("core_reset", 303, "rst_n alone in mid-traffic with records in flight and a staged "
                 "commit, a beat and APB accesses in the first cycle after the reset, then a new commit")
-    first = Config(enable=1, mag_shift=1, threshold=48, tx_off=(0, 19, 53, 88), guard_off=(7, 33, 0, 0))
-    second = Config(enable=1, mag_shift=2, threshold=40, tx_off=(3, 30, 64, 101), guard_off=(15, 47, 0, 0))
-    third = Config(enable=1, mag_shift=1, threshold=56, tx_off=(0, 26, 61, 95), guard_off=(13, 44, 0, 0))
+    first = Config(enable=1, mag_shift=1, threshold=48, tx_off=(0, 19, 53, 88), guard_off=(7, 0, 0, 0))
+    second = Config(enable=1, mag_shift=2, threshold=40, tx_off=(3, 30, 64, 101), guard_off=(15, 0, 0, 0))
+    third = Config(enable=1, mag_shift=1, threshold=56, tx_off=(0, 26, 61, 95), guard_off=(13, 0, 0, 0))
     case.power_up()
     sof = case.configure(FIRST_ACCESS, first)
     case.until(sof)
@@ -119,8 +119,11 @@ def core_reset():
         case.beat(words[position], rst_n=0 if position < 68 else 1)
     rise = reset + 8
     ready = rise + 2
-    case.read(ready, ID, note="identification after core reset")
-    case.read(ready + 1, FRAME_NUMBER, exact=False, note="status in the first cycle after core reset")
+
+    # Read while the core is out of reset but CORE_READY is still low (until about line rise + 9)
+    expect_error(case, case.read(rise + 6, FRAME_NUMBER, note="status before CORE_READY rises"), 1)
+    case.read(rise + 6, ID, note="identification after core reset")
+    expect_read(case, case.read(rise + 40, FRAME_NUMBER, note="status once the core is ready"), 0)
     expect_read(case, case.read(ready + 150, COMMIT, note="commit after reset"), 2)
     expect_read(case, case.read(ready + 190, STRAY_COUNT, note="strays after reset"), 10)
     status_reads(case, ready + 230, (WRITE_SEQ, GATE_INDEX, CORE_STATUS, FRAME_NUMBER))
@@ -138,8 +141,8 @@ def core_reset():
 def apb_reset():
     case = Case("apb_reset", 404, "presetn alone in mid-traffic and while a commit is pending, "
                 "accesses right after presetn ends, records keep flowing")
-    first = Config(enable=1, mag_shift=1, threshold=48, tx_off=(0, 22, 57, 93), guard_off=(10, 40, 0, 0))
-    second = Config(enable=1, mag_shift=0, threshold=52, tx_off=(1, 27, 66, 104), guard_off=(14, 50, 0, 0))
+    first = Config(enable=1, mag_shift=1, threshold=48, tx_off=(0, 22, 57, 93), guard_off=(10, 0, 0, 0))
+    second = Config(enable=1, mag_shift=0, threshold=52, tx_off=(1, 27, 66, 104), guard_off=(14, 0, 0, 0))
     case.power_up()
     sof = case.configure(FIRST_ACCESS, first)
     case.until(sof)
@@ -148,9 +151,10 @@ def apb_reset():
     case.write(470, LIST_SEQ, 0x1234)
     expect_read(case, case.read(490, IRQ_ENABLE, note="interrupt enable"), 0x5)
 
-    # Reset the APB side in mid-traffic
+    # Reset the APB side in mid-traffic, with accesses queued behind the release
     after = case.apb_reset(600, 6)
     expect_read(case, case.read(after, ID, note="identification after presetn"), 0x44444D01)
+    expect_read(case, case.read(after, STRAY_COUNT, note="core status after presetn"), 0)
     expect_read(case, case.read(640, IRQ_ENABLE, note="interrupt enable after presetn"), 0)
     expect_read(case, case.read(670, LIST_SEQ, note="list sequence after presetn"), 0)
     expect_read(case, case.read(700, IRQ_STATUS, note="interrupt status after presetn"), 0)
@@ -181,7 +185,7 @@ def apb_reset():
 def frames():
     case = Case("frames", 505, "in_sof in mid-gate with the gate index reused, stray beats while "
                 "disabled and while an enable waits, one-gate and five-gate frames back to back")
-    config = Config(enable=1, mag_shift=1, threshold=48, tx_off=(0, 18, 47, 86), guard_off=(8, 29, 0, 0))
+    config = Config(enable=1, mag_shift=1, threshold=80, tx_off=(0, 18, 47, 86), guard_off=(8, 0, 0, 0))
     case.power_up()
 
     # Strays before any commit, one of them with in_sof
@@ -262,9 +266,9 @@ def resolver_scene_five(offset):
 def resolver():
     case = Case("resolver", 606, "resolver scenes with shared bins in two Doppler positions each, "
                 "and a gate with more than sixteen candidates")
-    three = Config(enable=1, mag_shift=0, threshold=255, tx_off=(0, 20, 50, 90), guard_off=(3, 115, 0, 0))
-    ghosts = Config(enable=1, mag_shift=0, threshold=64, tx_off=(0, 24, 56, 96), guard_off=(12, 40, 0, 0))
-    five = Config(enable=1, mag_shift=0, threshold=64, tx_off=(0, 21, 42, 63), guard_off=(84, 105, 0, 0))
+    three = Config(enable=1, mag_shift=0, threshold=255, tx_off=(0, 20, 50, 90), guard_off=(3, 0, 0, 0))
+    ghosts = Config(enable=1, mag_shift=0, threshold=64, tx_off=(0, 24, 56, 96), guard_off=(12, 0, 0, 0))
+    five = Config(enable=1, mag_shift=0, threshold=64, tx_off=(0, 21, 42, 63), guard_off=(84, 0, 0, 0))
     case.power_up()
 
     sof = case.configure(FIRST_ACCESS, three)
@@ -311,13 +315,13 @@ def commit():
     case = Case("commit", 707, "commits between back-to-back frames with and without backpressure, "
                 "old offsets kept for the old frame's last gate, a commit whose frame has no targets, "
                 "a disabling commit")
-    old = Config(enable=1, mag_shift=0, threshold=64, tx_off=(0, 21, 42, 63), guard_off=(84, 105, 0, 0))
-    new = Config(enable=1, mag_shift=1, threshold=48, tx_off=(0, 20, 40, 60), guard_off=(10, 30, 0, 0))
-    blind = Config(enable=1, mag_shift=1, threshold=255, tx_off=(0, 20, 40, 60), guard_off=(10, 30, 0, 0))
-    lower = Config(enable=1, mag_shift=2, threshold=40, tx_off=(0, 33, 61, 100), guard_off=(17, 80, 0, 0))
-    moved = Config(enable=1, mag_shift=1, threshold=48, tx_off=(5, 30, 77, 120), guard_off=(50, 99, 0, 0))
-    off = Config(enable=0, mag_shift=0, threshold=48, tx_off=(5, 30, 77, 120), guard_off=(50, 99, 0, 0))
-    again = Config(enable=1, mag_shift=1, threshold=44, tx_off=(2, 25, 70, 111), guard_off=(40, 90, 0, 0))
+    old = Config(enable=1, mag_shift=0, threshold=64, tx_off=(0, 21, 42, 63), guard_off=(84, 0, 0, 0))
+    new = Config(enable=1, mag_shift=1, threshold=48, tx_off=(0, 20, 40, 60), guard_off=(10, 0, 0, 0))
+    blind = Config(enable=1, mag_shift=1, threshold=255, tx_off=(0, 20, 40, 60), guard_off=(10, 0, 0, 0))
+    lower = Config(enable=1, mag_shift=2, threshold=40, tx_off=(0, 33, 61, 100), guard_off=(17, 0, 0, 0))
+    moved = Config(enable=1, mag_shift=1, threshold=48, tx_off=(5, 30, 77, 120), guard_off=(50, 0, 0, 0))
+    off = Config(enable=0, mag_shift=0, threshold=48, tx_off=(5, 30, 77, 120), guard_off=(50, 0, 0, 0))
+    again = Config(enable=1, mag_shift=1, threshold=44, tx_off=(2, 25, 70, 111), guard_off=(40, 0, 0, 0))
     case.power_up()
 
     # Old offsets up to the last gate of the frame
@@ -376,7 +380,7 @@ def commit():
 def host():
     case = Case("host", 808, "register reads and writes, list reads of a whole frame, overwritten and "
                 "unwritten list entries, interrupt status and enable, pslverr cases")
-    config = Config(enable=1, mag_shift=1, threshold=40, tx_off=(0, 29, 58, 99), guard_off=(14, 71, 0, 0))
+    config = Config(enable=1, mag_shift=1, threshold=40, tx_off=(0, 29, 58, 99), guard_off=(14, 0, 0, 0))
     case.power_up()
 
     # Register fields and error responses
@@ -388,7 +392,7 @@ def host():
     expect_read(case, case.read(110, CTRL, note="control fields"), 0xF1)
     expect_read(case, case.read(120, THRESHOLD, note="threshold field"), 0xFF)
     expect_read(case, case.read(130, TX_OFFSET, note="offset fields"), 0x7F7F7F7F)
-    expect_read(case, case.read(140, GUARD_OFFSET, note="guard fields"), 0x7F7F)
+    expect_read(case, case.read(140, GUARD_OFFSET, note="guard fields"), 0x7F)
     expect_read(case, case.read(150, 0x04C, note="unmapped read"), 0)
     expect_error(case, case.read(160, 0x800, note="unmapped read high"), 1)
     expect_error(case, case.write(170, 0x100, 0x1, note="unmapped write"), 1)
@@ -490,7 +494,7 @@ def random_config(rng, adjacent=False):
             break
     rng.shuffle(offsets)
     return Config(enable=1, mag_shift=rng.randint(0, 3), threshold=rng.randint(32, 80),
-                  tx_off=tuple(offsets), guard_off=tuple(rng.sample(range(BINS), 2)) + (0, 0))
+                  tx_off=tuple(offsets), guard_off=(rng.randrange(BINS), 0, 0, 0))
 
 
 def random_case():

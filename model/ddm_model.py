@@ -3,7 +3,7 @@
 from dataclasses import dataclass, field, replace
 
 BINS = 128
-GUARD_TAPS = 2
+GUARD_TAPS = 1
 MAGNITUDE_LIMIT = 16383
 SLOTS = 16
 FIFO_DEPTH = 8
@@ -24,10 +24,16 @@ NOMINAL_DELAYS = {
     "list_request": 8,
     "pclk_access": 7,
     "core_access": 30,
+    "core_ready": 7,
 }
 SHORT_DELAYS = {name: max(2, value // 3) for name, value in NOMINAL_DELAYS.items()}
 LONG_DELAYS = {name: value * 3 for name, value in NOMINAL_DELAYS.items()}
 LONG_DELAYS.update(pclk_access=10, core_access=45)
+
+# CORE_READY follows the core's release from reset by a fixed count of pclk
+# edges, so its spread is one pclk period either way of the nominal value.
+SHORT_DELAYS.update(core_ready=5)
+LONG_DELAYS.update(core_ready=10)
 PCLK_NS = 20.0
 CLK_NS = 8.68
 
@@ -362,7 +368,9 @@ class Ddm:
     # State queries
 
     def core_ready(self, cycle):
-        return not self.reset_at(cycle)
+        """CORE_READY as the APB side sees it: it rises a crossing delay after the core leaves reset."""
+        first = max(0, cycle - 2 - self.delays["core_ready"])
+        return all(self.stim[c].rst_n for c in range(first, min(cycle + 1, len(self.stim))))
 
     def reset_at(self, cycle):
         return any(self.stim[c].rst_n == 0 for c in range(max(0, cycle - 2), cycle + 1)
@@ -788,6 +796,8 @@ class Ddm:
             op.result_data = self.list_seq
         elif address == LIST_HI:
             op.result_data = self.list_hi
+        elif not self.core_ready(cycle):
+            op.result_error = 1
         elif any(self.reset_at(c) for c in range(cycle, cycle + self.delays["snapshot"] + 1)):
             op.result_error = 1
         elif address == LIST_LO:

@@ -1,9 +1,8 @@
 # Spectra and stimulus for the ddm cases
 
-import math
 import random
 
-from ddm_model import (BINS, CLK_NS, PCLK_NS, CTRL, THRESHOLD, TX_OFFSET, GUARD_OFFSET, COMMIT, APB_RESET,
+from ddm_model import (BINS, CTRL, THRESHOLD, TX_OFFSET, GUARD_OFFSET, COMMIT, APB_RESET,
                        WRITE, READ, ApbOp, Stim, covered_bins, score_gate)
 
 RESET_LINES = 8
@@ -149,9 +148,9 @@ class Case:
         return self.apb(start, address, 0, kind=READ, **options)
 
     def apb_reset(self, start, pclk_cycles):
-        """Pulse presetn; returns the first start cycle whose setup phase follows the synchronized release."""
+        """Pulse presetn; an operation given the same start has its setup phase in the first pclk cycle after it."""
         self.apb(start, 0, pclk_cycles, kind=APB_RESET)
-        return start + math.ceil((pclk_cycles + 2) * PCLK_NS / CLK_NS) + 2
+        return start
 
     def power_up(self):
         self.idle(RESET_LINES, rst_n=0)

@@ -23,7 +23,7 @@ def test(function):
 
 
 def one_target_case(name, seed, count=1, gates=1, ready=None):
-    config = Config(enable=1, mag_shift=1, threshold=48, tx_off=(0, 19, 53, 88), guard_off=(7, 33, 0, 0))
+    config = Config(enable=1, mag_shift=1, threshold=48, tx_off=(0, 19, 53, 88), guard_off=(7, 0, 0, 0))
     case = Case(name, seed, "")
     case.power_up()
     sof = case.configure(20, config)
@@ -86,7 +86,7 @@ def resolver_three_candidates():
 
 @test
 def resolver_five_targets():
-    config = Config(enable=1, mag_shift=0, threshold=64, tx_off=(0, 21, 42, 63), guard_off=(84, 105, 0, 0))
+    config = Config(enable=1, mag_shift=0, threshold=64, tx_off=(0, 21, 42, 63), guard_off=(84, 0, 0, 0))
     for move in (0, 37):
         targets = [((shift + move) % BINS, 1000) for shift in (0, 4, 8, 12)] + [((15 + move) % BINS, 200)]
         result = score_gate(exact_spectrum(target_levels(targets, config.tx_off)), [0] * BINS, config)
@@ -97,8 +97,8 @@ def resolver_five_targets():
 
 @test
 def resolver_old_offsets_at_shift_127():
-    old = Config(enable=1, mag_shift=0, threshold=64, tx_off=(0, 21, 42, 63), guard_off=(84, 105, 0, 0))
-    new = Config(enable=1, mag_shift=0, threshold=64, tx_off=(0, 20, 40, 60), guard_off=(84, 105, 0, 0))
+    old = Config(enable=1, mag_shift=0, threshold=64, tx_off=(0, 21, 42, 63), guard_off=(84, 0, 0, 0))
+    new = Config(enable=1, mag_shift=0, threshold=64, tx_off=(0, 20, 40, 60), guard_off=(84, 0, 0, 0))
     words = exact_spectrum(target_levels([(106, 1000)], old.tx_off))
     result = score_gate(words, [0] * BINS, old)
     assert (127, 3000) in result.candidates
@@ -198,7 +198,7 @@ def backpressure_holds_order():
 
 @test
 def core_reset_accepts_the_third_line():
-    config = Config(enable=1, mag_shift=0, threshold=48, tx_off=(0, 19, 53, 88), guard_off=(7, 33, 0, 0))
+    config = Config(enable=1, mag_shift=0, threshold=48, tx_off=(0, 19, 53, 88), guard_off=(7, 0, 0, 0))
     case = Case("reset", 8, "")
     case.power_up()
     case.until(100)
@@ -233,7 +233,7 @@ def list_read_classes():
 @test
 def disabling_commit_waits_for_empty_pipeline():
     case = Case("disable", 10, "")
-    config = Config(enable=1, mag_shift=1, threshold=48, tx_off=(0, 19, 53, 88), guard_off=(7, 33, 0, 0))
+    config = Config(enable=1, mag_shift=1, threshold=48, tx_off=(0, 19, 53, 88), guard_off=(7, 0, 0, 0))
     case.power_up()
     sof = case.configure(20, config)
     case.until(sof)
@@ -256,7 +256,7 @@ def disabling_commit_waits_for_empty_pipeline():
 @test
 def commit_refused_while_pending():
     case = Case("pending", 11, "")
-    config = Config(enable=1, mag_shift=1, threshold=48, tx_off=(0, 19, 53, 88), guard_off=(7, 33, 0, 0))
+    config = Config(enable=1, mag_shift=1, threshold=48, tx_off=(0, 19, 53, 88), guard_off=(7, 0, 0, 0))
     case.power_up()
     case.configure(20, config)
     case.write(70, COMMIT, 1)

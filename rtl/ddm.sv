@@ -1,7 +1,7 @@
 // Inhambane-DDM top
 
 module ddm #(
-  parameter int GUARD_TAPS = 2
+  parameter int GUARD_TAPS = 1
 ) (
   input  logic         clk,
   input  logic         rst_n,
