@@ -174,10 +174,10 @@ Clocks and resets
      - The configuration registers and the whole core. Records keep flowing, and a load in progress finishes.
    * - While low
      - Beats are dropped and not counted, and ``out_valid`` is low. APB accesses that need the core end at once with ``pslverr``.
-     - Transfers are ignored. ``pready`` is high, ``prdata`` is 0, ``pslverr`` is 0 and ``irq`` is low.
+     - No transfer completes. ``pready`` is low, ``prdata`` is 0, ``pslverr`` is 0 and ``irq`` is low.
    * - First access
      - If ``rst_n`` rises in cycle n, the beat on the port in cycle n+2 is the first that the core can accept. APB accesses that need the core see ``CORE_READY`` 1 only some cycles later, after the crossing.
-     - A transfer whose setup phase starts at the second rising edge of ``pclk`` after ``presetn`` rises, or later, is served normally. You must not start a transfer before that edge, since it may be lost.
+     - A transfer can start in any ``pclk`` cycle, also while ``presetn`` is low. It waits with ``pready`` low until the APB side has left reset and its synchronizers hold real samples, a few ``pclk`` cycles after ``presetn`` rises, and is then served normally.
    * - Afterwards
      - The block is disabled. It waits for a commit and then for ``in_sof``.
      - ``COMMIT.PENDING`` stays 1 while a load that the core accepted before the reset is still running, and configuration writes and commits are refused until it ends. That load is not acknowledged.

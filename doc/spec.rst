@@ -439,4 +439,4 @@ Port budgets count from the mean clock arrival. Placed timing at the slow corner
 Sizing
 ======
 
-The sizing parameter is ``GUARD_TAPS``, from 1 to 4, planned at 2. Each guard tap adds one 128-way 14-bit select with its pipeline, roughly 1,500 cells. ``GUARD_TAPS`` takes the value whose total cell count lies nearest 31,000, and throughput does not depend on the choice. The value is set from the first synthesis, and the cell counts per unit are recorded in ``runs/``.
+The sizing parameter is ``GUARD_TAPS``, from 1 to 4, planned at 2. Each guard tap adds one 128-way 14-bit select with its pipeline, about 2,200 cells in the unit synthesis of the matcher (11,547, 13,759, 16,085 and 18,151 cells for one to four taps). ``GUARD_TAPS`` takes the value whose total cell count lies nearest 31,000, and throughput does not depend on the choice. The first synthesis of the whole block gives 77,910 logic cells with one guard tap, above 31,000 for every value, so ``GUARD_TAPS`` is 1. The exact resolver takes 36,803 of them. The counts per unit are recorded in ``runs/``.

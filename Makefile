@@ -1,0 +1,154 @@
+# Inhambane-DDM
+
+SHELL := /bin/bash
+ROOT := $(CURDIR)
+BUILD := build/ddm
+RESULTS := $(BUILD)/results/ihp-sg13g2/ddm/base
+REPORTS := $(BUILD)/reports/ihp-sg13g2/ddm/base
+PLATFORM_DIR := $(ROOT)/$(BUILD)/platform/ihp-sg13g2
+WITHDRAWN := RM_IHPSG13_1P_1024x64_c2_bm_bist
+OPENROAD := openroad -no_init -no_splash -threads 4 -exit
+
+FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(ROOT)/$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR)
+
+# stage keys
+hash = $(shell cat $(1) /dev/null | sha256sum | cut -c1-16)
+RTL_FILES := $(if $(VERILOG_FILES),$(VERILOG_FILES),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+KIT_LIST := $(shell find $(FLOW_HOME)/platforms/ihp-sg13g2 $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram -type f -printf '%p %s %T@\n' | sort | sha256sum | cut -c1-16)
+SETUP_KEY := $(call hash,flow/platform.sh)-$(KIT_LIST)
+SYNTH_KEY := $(shell echo $(SETUP_KEY) $(call hash,design.json $(RTL_FILES) flow/config.mk flow/ddm_flow.sdc flow/unit_cells.tcl constraints/*.sdc) '$(MAKEOVERRIDES)' | sha256sum | cut -c1-16)
+FLOORPLAN_KEY := $(shell echo $(SYNTH_KEY) $(call hash,flow/floorplan.tcl flow/pins.tcl flow/scan_replace.tcl flow/dft_config.tcl flow/macros.tcl flow/tracks.tcl flow/fastroute.tcl flow/pdn.tcl flow/tapcell.tcl) | sha256sum | cut -c1-16)
+PLACE_KEY := $(shell echo $(FLOORPLAN_KEY) $(call hash,flow/post_global_place.tcl flow/read_capture.tcl flow/scan_stitch.tcl flow/place_post.tcl) | sha256sum | cut -c1-16)
+CTS_KEY := $(shell echo $(PLACE_KEY) $(call hash,flow/post_cts.tcl) | sha256sum | cut -c1-16)
+ROUTE_KEY := $(shell echo $(CTS_KEY) | sha256sum | cut -c1-16)
+GDS_KEY := $(shell echo $(ROUTE_KEY) | sha256sum | cut -c1-16)
+STAGE := bash flow/stage.sh
+
+.PHONY: setup synth floorplan place cts route gds check-place check-floorplan check-withdrawn early ci clean \
+	bad-withdrawn bad-floorplan bad-place signoff-lock signoff-function signoff-mutants report-place picture
+
+-include tb/unit.mk
+
+setup:
+	@$(STAGE) setup $(SETUP_KEY) bash flow/platform.sh $(PLATFORM_DIR) $(WITHDRAWN)
+	scripts/check_withdrawn --platform $(PLATFORM_DIR)
+
+synth: setup
+	@$(STAGE) synth $(SYNTH_KEY) bash -c '$(FLOW) do-yosys-canonicalize do-yosys do-1_synth && \
+		DDM_RESULTS=$(RESULTS) DDM_REPORTS=$(REPORTS) $(OPENROAD) flow/unit_cells.tcl'
+	scripts/check_withdrawn $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.odb
+
+floorplan: synth
+	@$(STAGE) floorplan $(FLOORPLAN_KEY) $(FLOW) do-floorplan
+	scripts/check_withdrawn $(RESULTS)/2_floorplan.odb
+
+place: floorplan
+	@$(STAGE) place $(PLACE_KEY) bash -c '$(FLOW) do-place do-3_6_place_repair_timing && \
+		cp $(RESULTS)/3_6_place_repair_timing.odb $(RESULTS)/3_place.odb'
+	scripts/check_withdrawn $(RESULTS)/3_place.odb
+
+cts: place
+	@$(STAGE) cts $(CTS_KEY) $(FLOW) do-cts
+	scripts/check_withdrawn $(RESULTS)/4_cts.odb
+
+route: cts
+	@$(STAGE) route $(ROUTE_KEY) $(FLOW) do-route
+	scripts/check_withdrawn $(RESULTS)/5_route.odb
+
+gds: route
+	@$(STAGE) gds $(GDS_KEY) $(FLOW) do-finish
+	scripts/check_withdrawn $(RESULTS)/6_final.odb $(RESULTS)/6_final.def
+
+# post-place checks
+MODE_SDC := constraints/ddm_func.sdc constraints/ddm_shift.sdc
+PLACED_ODB := $(RESULTS)/3_place.odb
+
+check-place:
+	@for sdc in $(MODE_SDC); do \
+		echo "check-place: $$sdc"; \
+		DDM_ODB=$(PLACED_ODB) DDM_SDC=$$sdc DDM_PLATFORM=$(PLATFORM_DIR) \
+			$(OPENROAD) flow/check_place.tcl || exit 1; \
+	done
+
+report-place:
+	DDM_ODB=$(PLACED_ODB) DDM_SDC=constraints/ddm_func.sdc DDM_PLATFORM=$(PLATFORM_DIR) \
+		DDM_REPORT=$(REPORTS)/3_place_timing.txt $(OPENROAD) flow/report_place.tcl
+
+# layout picture of the placed block for the README
+picture:
+	QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(PLACED_ODB) PICTURE_PNG=$(BUILD)/placed.png PICTURE_RESOLUTION=2.5 \
+		openroad -no_init -no_splash -exit scripts/layout_picture.tcl
+	magick $(BUILD)/placed.png -resize 50% -colors 32 doc/img/placed.png
+
+check-floorplan:
+	scripts/check_floorplan --floorplan $(RESULTS)/2_floorplan.odb --placed $(PLACED_ODB) --config flow/config.mk
+
+check-withdrawn:
+	scripts/check_withdrawn --platform $(PLATFORM_DIR) $(RESULTS)
+
+early:
+	signoff run signoff/ddm.toml --early $(PLACED_ODB) -j 4
+
+# checks on bad inputs, each expected to fail
+BAD := build/ci/bad
+
+bad-withdrawn:
+	@mkdir -p $(BAD)
+	@printf 'module ddm;\n  %s u_spare ();\nendmodule\n' $(WITHDRAWN) > $(BAD)/withdrawn.v
+	@! scripts/check_withdrawn $(BAD)/withdrawn.v
+
+bad-floorplan:
+	@mkdir -p $(BAD)
+	@sed 's/^export MAX_ROUTING_LAYER = .*/export MAX_ROUTING_LAYER = TopMetal1/' flow/config.mk > $(BAD)/config.mk
+	@! scripts/check_floorplan --floorplan $(RESULTS)/2_floorplan.odb --placed $(PLACED_ODB) --config $(BAD)/config.mk
+
+bad-place:
+	@mkdir -p $(BAD)
+	@cp constraints/ddm_ports.sdc $(BAD)/
+	@{ cat constraints/ddm_func.sdc; echo 'set_false_path -hold -to [get_ports no_such_port]'; } > $(BAD)/ddm_func.sdc
+	@! DDM_ODB=$(PLACED_ODB) DDM_SDC=$(BAD)/ddm_func.sdc DDM_PLATFORM=$(PLATFORM_DIR) $(OPENROAD) flow/check_place.tcl
+
+# continuous integration: every step runs, and the last line counts them
+CI_STEPS := \
+	lock:signoff-lock \
+	function:signoff-function \
+	mutants:signoff-mutants \
+	unit:unit \
+	place:place \
+	check-place:check-place \
+	early:early \
+	check-floorplan:check-floorplan \
+	check-withdrawn:check-withdrawn \
+	bad-withdrawn:bad-withdrawn \
+	bad-floorplan:bad-floorplan \
+	bad-place:bad-place
+
+signoff-lock:
+	signoff lock
+
+signoff-function:
+	signoff run signoff/ddm.toml --only lock,design,bench --out build/signoff/function
+
+signoff-mutants:
+	signoff run signoff/ddm.toml --only coverage,mutants -j 4 --out build/signoff/mutants
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+		name=$${step%%:*}; target=$${step#*:}; \
+		if [ $$target = unit ] && ! $(MAKE) -n unit >/dev/null 2>&1; then \
+			echo "ci: $$name has no target, counted as failed"; failed=$$((failed + 1)); continue; \
+		fi; \
+		echo "ci: $$name"; \
+		if $(MAKE) --no-print-directory $$target; then \
+			echo "ci: $$name passed"; passed=$$((passed + 1)); \
+		else \
+			echo "ci: $$name FAILED"; failed=$$((failed + 1)); \
+		fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+clean:
+	rm -rf $(BUILD)

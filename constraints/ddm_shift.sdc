@@ -1,0 +1,39 @@
+# Inhambane-DDM scan shift mode
+
+# clk and pclk: both driven by the tester at 25 MHz
+create_clock -name clk -period 40.0 [get_ports clk]
+set_clock_uncertainty -setup 0.26 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+create_clock -name pclk -period 40.0 [get_ports pclk]
+set_clock_uncertainty -setup 0.6 [get_clocks pclk]
+set_clock_uncertainty -hold 0.05 [get_clocks pclk]
+
+# test inputs
+# Hold scan enable and test mode high, because shift runs with every chain selected and the reset synchronizers bypassed.
+set_case_analysis 1 [get_ports {scan_en test_mode}]
+
+source [file join [file dirname [info script]] ddm_ports.sdc]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# every port at 40% of the shift period
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set apb [at_mean_arrival pclk]
+set budget [expr {0.4 * 40.0}]
+set clk_inputs [get_ports {rst_n scan_en test_mode in_valid in_sof in_data[*] out_ready scan_in[*]}]
+set clk_outputs [get_ports {out_valid out_last out_data[*] scan_out[*]}]
+set apb_inputs [get_ports {presetn psel penable pwrite paddr[*] pwdata[*]}]
+set apb_outputs [get_ports {prdata[*] pready pslverr irq}]
+set_input_delay {*}$outside -max $budget $clk_inputs
+set_input_delay {*}$outside -min 0.0 $clk_inputs
+set_output_delay {*}$outside -max $budget $clk_outputs
+set_output_delay {*}$outside -min 0.0 $clk_outputs
+set_input_delay {*}$apb -max $budget $apb_inputs
+set_input_delay {*}$apb -min 0.0 $apb_inputs
+set_output_delay {*}$apb -max $budget $apb_outputs
+set_output_delay {*}$apb -min 0.0 $apb_outputs
