@@ -3,9 +3,9 @@
 from ddm_model import (BINS, COMMIT, CORE_STATUS, CTRL, FRAME_COUNT, FRAME_NUMBER, FRAME_START,
                        GATE_INDEX, GUARD_OFFSET, ID, IRQ_ENABLE, IRQ_STATUS, LIST_HI, LIST_LO,
                        LIST_SEQ, RETIRED_COUNT, STRAY_COUNT, THRESHOLD, TX_OFFSET, WRITE_SEQ,
-                       Config, covered_bins, score_gate)
-from scenes import (Case, exact_spectrum, noise_word, quiet_scene, random_scene, target_levels,
-                    target_scene)
+                       Config, covered_bins, resolve_per_bin, score_gate)
+from scenes import (Case, class_levels, exact_spectrum, noise_word, quiet_scene, random_scene,
+                    target_levels, target_scene)
 
 GATE = BINS
 FIRST_ENTER = 127 + 137
@@ -68,18 +68,28 @@ def workload():
 
 def backpressure():
     case = Case("backpressure", 202, "out_ready low until extraction lags fifteen gates and lagging "
-                "gates are retired, five-gate frames, header noise estimates that differ gate to gate")
+                "gates are retired, one with a record in the engine, a commit loaded during the lag, "
+                "five-gate frames, header noise estimates that differ gate to gate")
     config = Config(enable=1, mag_shift=1, threshold=64, tx_off=(0, 23, 51, 90), guard_off=(11, 0, 0, 0))
+    moved = Config(enable=1, mag_shift=1, threshold=64, tx_off=(3, 30, 61, 99), guard_off=(17, 0, 0, 0))
     case.power_up()
     sof = case.configure(FIRST_ACCESS, config)
     case.until(sof)
+
+    # The second frame loads new offsets while extraction is stalled in the first
+    case.configure(next_commit(sof), moved)
     for number in range(25):
         count = case.rng.randint(2, 6)
         noise = case.rng.choice((3, 8, 16, 30))
-        words, _ = target_scene(case.rng, config, count, 300 + 100 * number, 900 + 120 * number, noise)
+        scene = config if number < 5 else moved
+        words, _ = target_scene(case.rng, scene, count, 300 + 100 * number, 900 + 120 * number, noise)
         case.gate(words, sof=number % 5 == 0, planned=count)
     stall = sof + 127 + 150
     case.hold_ready_low(stall, stall + 16 * GATE)
+
+    # Let one record start just before gate 1 is retired, so the record drains whole
+    retire = sof + 16 * GATE + 1
+    case.release_ready(retire - 4, retire - 1)
     for cycle in range(stall + 16 * GATE, stall + 21 * GATE):
         if case.rng.random() < 0.6:
             case.hold_ready_low(cycle, cycle)
@@ -93,6 +103,14 @@ def backpressure():
     def retired(model):
         if not model.retired_records:
             raise RuntimeError("backpressure: no gate retired")
+        retires = {value: cycle for cycle, name, value in model.events if name == "retire"}
+        finishes = {value: cycle for cycle, name, value in model.events if name == "finish"}
+        entries = {value: cycle for cycle, name, value in model.events if name == "enter"}
+        if finishes[1] <= retires[1]:
+            raise RuntimeError("backpressure: gate 1 is retired with no record in the engine")
+        done = {gate.index: gate.last_cycle + 136 for gate in model.gates}
+        if not (model.gates[5].mark and entries[4] > done[5] and entries[5] > done[6]):
+            raise RuntimeError("backpressure: the marked gate 5 does not wait in the gate table")
     case.checks.append(retired)
     case.finish(200)
     return case
@@ -100,7 +118,8 @@ def backpressure():
 
 def core_reset():
     case = Case("core_reset", 303, "rst_n alone in mid-traffic with records in flight and a staged "
-                "commit, a beat and APB accesses in the first cycle after the reset, then a new commit")
+                "commit, a beat and APB accesses in the first cycle after the reset, then a new commit, "
+                "and rst_n again while a status read and a list read wait for the core")
     first = Config(enable=1, mag_shift=1, threshold=48, tx_off=(0, 19, 53, 88), guard_off=(7, 0, 0, 0))
     second = Config(enable=1, mag_shift=2, threshold=40, tx_off=(3, 30, 64, 101), guard_off=(15, 0, 0, 0))
     third = Config(enable=1, mag_shift=1, threshold=56, tx_off=(0, 26, 61, 95), guard_off=(13, 0, 0, 0))
@@ -134,6 +153,17 @@ def core_reset():
     end = case.now
     case.idle(400)
     status_reads(case, end + 300, (FRAME_NUMBER, FRAME_START, FRAME_COUNT, WRITE_SEQ))
+
+    # Reads still waiting for the core when rst_n falls
+    cut = end + 560
+    expect_error(case, case.read(cut - 2, FRAME_NUMBER, note="status read cut by a core reset"), 1)
+    case.until(cut)
+    case.idle(8, rst_n=0)
+    cut += 200
+    case.write(cut - 40, LIST_SEQ, 0)
+    expect_error(case, case.read(cut - 2, LIST_LO, note="list read cut by a core reset"), 1)
+    case.until(cut)
+    case.idle(8, rst_n=0)
     case.finish(100)
     return case
 
@@ -263,9 +293,34 @@ def resolver_scene_five(offset):
     return exact_spectrum(target_levels(targets, config_offsets))
 
 
+# Offsets a quarter spectrum apart, so that 32 shifts can be kept at once
+CLASS_CONFIG = Config(enable=1, mag_shift=0, threshold=32, tx_off=(0, 32, 64, 96), guard_off=(16, 0, 0, 0))
+CLASS_TOP = (816, 800, 790, 780, 780, 770, 760, 760)
+CLASS_RAISE = 240
+
+
+def class_scene(rng, order, evicted=()):
+    """32 kept shifts, with the CLASS_TOP scores on the classes of order."""
+    scores = [60 * rng.randint(620, 740) for _ in range(BINS // 4)]
+    for position, value in zip(order, CLASS_TOP):
+        scores[position] = 60 * value
+    levels = class_levels(scores, CLASS_CONFIG.tx_off, CLASS_CONFIG.guard_off)
+
+    # Raise the guard bin of an evicted class's first shift only, so that the shift 32 above it
+    # scores higher, takes its four bins once the kept set is full and refills the same entry.
+    for position in evicted:
+        levels[position + CLASS_CONFIG.guard_off[0]] += CLASS_RAISE
+    return exact_spectrum(levels)
+
+
+def refilled(position, evicted):
+    return position + 32 * (position in evicted)
+
+
 def resolver():
     case = Case("resolver", 606, "resolver scenes with shared bins in two Doppler positions each, "
-                "and a gate with more than sixteen candidates")
+                "a gate with more than sixteen candidates, and full kept sets with equal scores "
+                "and refilled entries")
     three = Config(enable=1, mag_shift=0, threshold=255, tx_off=(0, 20, 50, 90), guard_off=(3, 0, 0, 0))
     ghosts = Config(enable=1, mag_shift=0, threshold=64, tx_off=(0, 24, 56, 96), guard_off=(12, 0, 0, 0))
     five = Config(enable=1, mag_shift=0, threshold=64, tx_off=(0, 21, 42, 63), guard_off=(84, 0, 0, 0))
@@ -289,6 +344,17 @@ def resolver():
                             for _ in range(BINS)])
     case.gate(dense, planned=None)
 
+    # Full kept sets, the strongest eight in one selection group each, then spread with refills
+    orders = [(28, 26, 24, 25, 29, 27, 30, 31)]
+    orders += [tuple(case.rng.sample(range(8 * group, 8 * group + 8), 8)) for group in range(3)]
+    spread = (9, 26, 2, 29, 19, 12, 30, 23)
+    evicted = (9, 26, 29, 5, 17, 12)
+    sof = case.configure(next_commit(sof), CLASS_CONFIG)
+    case.until(sof)
+    for number, order in enumerate(orders):
+        case.gate(class_scene(case.rng, order), sof=number == 0, planned=8)
+    case.gate(class_scene(case.rng, spread, evicted), planned=8)
+
     def check(model):
         for gate in model.gates[:2]:
             shifts = [shift for shift, _ in gate.result.targets]
@@ -303,6 +369,17 @@ def resolver():
                 raise RuntimeError("resolver: five-target scene gives %s" % shifts)
         if len(model.gates[6].result.candidates) <= 16:
             raise RuntimeError("resolver: dense gate has %d candidates" % len(model.gates[6].result.candidates))
+        for gate, order in zip(model.gates[7:], orders + [spread]):
+            result = gate.result
+            moved = evicted if order is spread else ()
+            kept = sorted(shift for shift, _ in resolve_per_bin(result.candidates, CLASS_CONFIG.tx_off))
+            if kept != sorted(refilled(position, moved) for position in range(32)):
+                raise RuntimeError("resolver: full set keeps %s" % kept)
+            ranked = sorted((-value, refilled(position, moved)) for value, position in zip(CLASS_TOP, order))
+            if [shift for shift, _ in result.targets] != [shift for _, shift in ranked]:
+                raise RuntimeError("resolver: full set gives targets %s" % result.targets)
+            if result.noise < 0x3000:
+                raise RuntimeError("resolver: full-set noise %#x lacks bits 12 and 13" % result.noise)
     case.checks.append(check)
     end = case.now
     case.idle(400)

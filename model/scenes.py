@@ -2,8 +2,8 @@
 
 import random
 
-from ddm_model import (BINS, CTRL, THRESHOLD, TX_OFFSET, GUARD_OFFSET, COMMIT, APB_RESET,
-                       WRITE, READ, ApbOp, Stim, covered_bins, score_gate)
+from ddm_model import (BINS, MAGNITUDE_LIMIT, CTRL, THRESHOLD, TX_OFFSET, GUARD_OFFSET, COMMIT,
+                       APB_RESET, WRITE, READ, ApbOp, Stim, covered_bins, score_gate)
 
 RESET_LINES = 8
 APB_RESET_PCLK = 4
@@ -47,6 +47,22 @@ def target_levels(targets, tx_off):
         for offset in tx_off:
             levels[(shift + offset) % BINS] += level
     return levels
+
+
+def class_levels(scores, tx_off, guard_off):
+    """Levels that make every shift k score scores[k % 32] (multiples of 60) with quarter-spectrum offsets."""
+    # Shifts k, k + 32, k + 64 and k + 96 cover the same bins, and the guard tap of each lands on
+    # the partner class (k + 16) % 32, so each pair of classes is one 2x2 system.
+    classes = BINS // 4
+    assert sorted(offset % classes for offset in tx_off) == [0] * 4 and len(set(tx_off)) == 4
+    assert guard_off[0] % classes == classes // 2 and len(scores) == classes
+    levels = []
+    for position in range(classes):
+        total = 4 * scores[position] + scores[(position + classes // 2) % classes]
+        assert total % 60 == 0, "class %d: no level divisible by four" % position
+        levels.append(total // 15)
+    assert all(0 < level <= MAGNITUDE_LIMIT - 3 for level in levels), "class level out of range"
+    return [levels[position % classes] for position in range(BINS)]
 
 
 def spectrum(rng, levels, mag_shift, noise):
@@ -170,12 +186,16 @@ class Case:
         return start + 4 * spacing + COMMIT_MARGIN
 
     def hold_ready_low(self, first, last):
-        self.ready_low.append((first, last))
+        self.ready_low.append((first, last, 0))
+
+    def release_ready(self, first, last):
+        """Raise out_ready over a range that hold_ready_low covers."""
+        self.ready_low.append((first, last, 1))
 
     def finish(self, tail):
         last_op = max(op.start for op in self.ops)
         self.idle(max(tail, last_op + 200 - self.now))
-        for first, last in self.ready_low:
+        for first, last, level in self.ready_low:
             for cycle in range(first, min(last + 1, self.now)):
-                self.stim[cycle].out_ready = 0
+                self.stim[cycle].out_ready = level
         self.ops.sort(key=lambda op: op.start)

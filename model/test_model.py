@@ -12,7 +12,8 @@ from ddm_model import (BINS, COMMIT, CORE_STATUS, LIST_LO, LIST_SEQ, STRAY_COUNT
                        bank_of, beat_magnitude, header_word,
                        pack_descriptor, resolve_order_free, resolve_per_bin, score_gate, simulate,
                        unpack_descriptor)
-from scenes import Case, exact_spectrum, noise_word, pack_channels, target_levels, target_scene
+from scenes import (Case, class_levels, exact_spectrum, noise_word, pack_channels, target_levels,
+                    target_scene)
 
 TESTS = []
 
@@ -104,6 +105,19 @@ def resolver_old_offsets_at_shift_127():
     assert (127, 3000) in result.candidates
     assert result.targets == [(106, 4000)]
     assert (127, 3000) in resolve_per_bin(result.candidates, new.tx_off)
+
+
+@test
+def class_levels_give_their_scores():
+    config = Config(enable=1, mag_shift=0, threshold=32, tx_off=(0, 32, 64, 96), guard_off=(16, 0, 0, 0))
+    rng = random.Random(12)
+    scores = [60 * rng.randint(620, 816) for _ in range(32)]
+    result = score_gate(exact_spectrum(class_levels(scores, config.tx_off, config.guard_off)), [0] * BINS, config)
+    assert result.scores == [scores[shift % 32] for shift in range(BINS)]
+    assert len(result.candidates) == BINS
+    kept = resolve_per_bin(result.candidates, config.tx_off)
+    assert sorted(shift for shift, _ in kept) == list(range(32))
+    assert kept[:8] == result.targets
 
 
 @test
