@@ -4,8 +4,8 @@ from ddm_model import (BINS, COMMIT, CORE_STATUS, CTRL, FRAME_COUNT, FRAME_NUMBE
                        GATE_INDEX, GUARD_OFFSET, ID, IRQ_ENABLE, IRQ_STATUS, LIST_HI, LIST_LO,
                        LIST_SEQ, RETIRED_COUNT, STRAY_COUNT, THRESHOLD, TX_OFFSET, WRITE_SEQ,
                        Config, covered_bins, resolve_per_bin, score_gate)
-from scenes import (Case, class_levels, exact_spectrum, noise_word, quiet_scene, random_scene,
-                    target_levels, target_scene)
+from scenes import (Case, class_levels, cluster_levels, exact_spectrum, noise_word, quiet_scene,
+                    random_scene, target_levels, target_scene)
 
 GATE = BINS
 FIRST_ENTER = 127 + 137
@@ -317,10 +317,79 @@ def refilled(position, evicted):
     return position + 32 * (position in evicted)
 
 
+# Transmit offsets with one pair one bin apart and one pair two bins apart, in three placements:
+# both inside the spectrum, the two-bin pair across the 127/0 wrap (126 and 0), and the one-bin
+# pair across it (127 and 0). The pairs sit on tap indices in both orders.
+FORWARD_CONFIGS = (
+    Config(enable=1, mag_shift=0, threshold=120, tx_off=(52, 5, 50, 6), guard_off=(90, 0, 0, 0)),
+    Config(enable=1, mag_shift=0, threshold=120, tx_off=(0, 41, 126, 40), guard_off=(80, 0, 0, 0)),
+    Config(enable=1, mag_shift=0, threshold=120, tx_off=(0, 30, 127, 32), guard_off=(70, 0, 0, 0)),
+)
+FORWARD_MOVES = (52, 53, 50)
+
+# Clusters of candidates on consecutive shifts as (shifts, levels, winner). Shifts one apart meet
+# only through the one-bin pair and shifts two apart only through the two-bin pair, and no two
+# clusters share a bin, so every shift in the table is a candidate and nothing else is.
+# A level L scores 3L plus the sum of the cluster's levels, so equal levels score equal.
+# Each scene ends with a cluster at shift 127, and its move places the second cluster at shift 0.
+# Shift 127 scores at least as much as the winner among shifts 0 and 1 of the moved scene, on a bin
+# that both take, so that a gate start that sees the previous gate's bins loses that winner.
+FORWARD_CLUSTERS = (
+    (
+        ((126, 127), (1200, 2000), 127),
+        ((76, 77, 78), (1200, 1600, 1400), 77),
+        ((68, 69), (1600, 1200), 68),
+        ((13, 14), (1400, 1400), 13),
+        ((8, 10), (1600, 1200), 8),
+        ((2, 4), (1200, 1600), 4),
+        ((17, 19), (1400, 1400), 17),
+    ),
+    (
+        ((125, 126, 127), (1600, 1200, 1400), 125),
+        ((75, 76), (1200, 1600), 76),
+        ((15, 16), (1600, 1200), 15),
+        ((66, 67), (1400, 1400), 66),
+        ((10, 12), (1600, 1200), 10),
+        ((89, 91), (1200, 1600), 91),
+        ((70, 72), (1400, 1400), 70),
+    ),
+    (
+        ((125, 127), (1200, 1600), 127),
+        ((78, 79), (1600, 1200), 78),
+        ((104, 105), (1200, 1600), 105),
+        ((52, 53), (1400, 1400), 52),
+        ((113, 115), (1600, 1200), 113),
+        ((24, 26), (1400, 1400), 24),
+        ((3, 4, 5), (1400, 1400, 1400), 3),
+    ),
+)
+
+
+def forward_scene(config, clusters, move):
+    return exact_spectrum(cluster_levels(clusters, config.tx_off, move))
+
+
+def check_forward_gate(name, gate, clusters, move):
+    """Demand exactly the cluster shifts as candidates and the planned winners as targets."""
+    result = gate.result
+    moved = [[(shift + move) % BINS for shift in shifts] for shifts, _, _ in clusters]
+    if sorted(shift for shift, _ in result.candidates) != sorted(sum(moved, [])):
+        raise RuntimeError("%s: forwarding gate %d has candidates %s" % (name, gate.number, result.candidates))
+    scores = dict(result.candidates)
+    for shifts, (_, levels, _) in zip(moved, clusters):
+        if len(set(levels)) == 1 and len({scores[shift] for shift in shifts}) != 1:
+            raise RuntimeError("%s: forwarding gate %d scores %s unequal" % (name, gate.number, shifts))
+    winners = sorted((winner + move) % BINS for _, _, winner in clusters)
+    if sorted(shift for shift, _ in result.targets) != winners:
+        raise RuntimeError("%s: forwarding gate %d gives targets %s, planned %s"
+                           % (name, gate.number, result.targets, winners))
+
+
 def resolver():
     case = Case("resolver", 606, "resolver scenes with shared bins in two Doppler positions each, "
-                "a gate with more than sixteen candidates, and full kept sets with equal scores "
-                "and refilled entries")
+                "a gate with more than sixteen candidates, full kept sets with equal scores "
+                "and refilled entries, and candidates on consecutive shifts that meet through "
+                "offsets one and two bins apart")
     three = Config(enable=1, mag_shift=0, threshold=255, tx_off=(0, 20, 50, 90), guard_off=(3, 0, 0, 0))
     ghosts = Config(enable=1, mag_shift=0, threshold=64, tx_off=(0, 24, 56, 96), guard_off=(12, 0, 0, 0))
     five = Config(enable=1, mag_shift=0, threshold=64, tx_off=(0, 21, 42, 63), guard_off=(84, 0, 0, 0))
@@ -355,6 +424,15 @@ def resolver():
         case.gate(class_scene(case.rng, order), sof=number == 0, planned=8)
     case.gate(class_scene(case.rng, spread, evicted), planned=8)
 
+    # Forwarding frames, each scene followed at once by itself moved
+    forward_gates = []
+    for config, move, clusters in zip(FORWARD_CONFIGS, FORWARD_MOVES, FORWARD_CLUSTERS):
+        sof = max(case.configure(next_commit(sof), config), case.now)
+        case.until(sof)
+        for number, offset in enumerate((0, move)):
+            forward_gates.append((clusters, offset))
+            case.gate(forward_scene(config, clusters, offset), sof=number == 0, planned=len(clusters))
+
     def check(model):
         for gate in model.gates[:2]:
             shifts = [shift for shift, _ in gate.result.targets]
@@ -380,6 +458,8 @@ def resolver():
                 raise RuntimeError("resolver: full set gives targets %s" % result.targets)
             if result.noise < 0x3000:
                 raise RuntimeError("resolver: full-set noise %#x lacks bits 12 and 13" % result.noise)
+        for gate, (clusters, move) in zip(model.gates[12:], forward_gates):
+            check_forward_gate("resolver", gate, clusters, move)
     case.checks.append(check)
     end = case.now
     case.idle(400)

@@ -49,6 +49,13 @@ def target_levels(targets, tx_off):
     return levels
 
 
+def cluster_levels(clusters, tx_off, move):
+    """Levels of clusters given as (shifts, levels, winner), moved by move shifts."""
+    targets = [((shift + move) % BINS, level)
+               for shifts, levels, _ in clusters for shift, level in zip(shifts, levels)]
+    return target_levels(targets, tx_off)
+
+
 def class_levels(scores, tx_off, guard_off):
     """Levels that make every shift k score scores[k % 32] (multiples of 60) with quarter-spectrum offsets."""
     # Shifts k, k + 32, k + 64 and k + 96 cover the same bins, and the guard tap of each lands on

@@ -14,6 +14,7 @@ from ddm_model import (BINS, COMMIT, CORE_STATUS, LIST_LO, LIST_SEQ, STRAY_COUNT
                        unpack_descriptor)
 from scenes import (Case, class_levels, exact_spectrum, noise_word, pack_channels, target_levels,
                     target_scene)
+from cases import FORWARD_CLUSTERS, FORWARD_CONFIGS, FORWARD_MOVES, forward_scene
 
 TESTS = []
 
@@ -105,6 +106,109 @@ def resolver_old_offsets_at_shift_127():
     assert (127, 3000) in result.candidates
     assert result.targets == [(106, 4000)]
     assert (127, 3000) in resolve_per_bin(result.candidates, new.tx_off)
+
+
+def resolve_stale(candidates, tx_off, missed=(), previous=None, starts=()):
+    """Bin-table resolver in which chosen forwards are lost.
+
+    For (k, d) in missed, shift k compares with its bins as they stood before shift k - d wrote
+    them and evicts the owner it sees there. The shifts in starts also see previous, the table
+    that the last gate left, where this gate has not yet written.
+    Returns the reported targets and the final table.
+    """
+    table = [None] * BINS
+    before = [None] * BINS
+    kept = {}
+    for shift, score in candidates:
+        taken = 0
+        for offset in tx_off:
+            position = (shift + offset) % BINS
+            owner = table[position]
+            if owner is not None and (shift, shift - owner[0]) in missed:
+                owner = before[position]
+            stale = owner is None and shift in starts
+            if stale:
+                owner = previous[position]
+            if owner is None or score > owner[1]:
+                if owner is not None and not stale:
+                    kept.pop(owner[0], None)
+                before[position] = table[position]
+                table[position] = (shift, score)
+                taken += 1
+        if taken == len(tx_off):
+            kept[shift] = score
+    return sorted(kept.items(), key=lambda item: (-item[1], item[0]))[:8], table
+
+
+def forward_gates():
+    """The forwarding scenes of the resolver run, as (offsets, clusters, move, result) per gate."""
+    for config, move, clusters in zip(FORWARD_CONFIGS, FORWARD_MOVES, FORWARD_CLUSTERS):
+        for offset in (0, move):
+            result = score_gate(forward_scene(config, clusters, offset), [0] * BINS, config)
+            yield config.tx_off, clusters, offset, result
+
+
+@test
+def stale_resolver_without_faults_agrees():
+    rng = random.Random(13)
+    for _ in range(1000):
+        offsets = rng.sample(range(BINS), 4)
+        shifts = sorted(rng.sample(range(BINS), rng.choice((8, 40, 128))))
+        candidates = [(shift, rng.randint(1, 50)) for shift in shifts]
+        assert resolve_stale(candidates, offsets)[0] == resolve_per_bin(candidates, offsets)[:8]
+
+
+@test
+def forward_offsets_meet_one_and_two_bins_apart():
+    for config in FORWARD_CONFIGS:
+        steps = sorted((b - a) % BINS for a in config.tx_off for b in config.tx_off if a != b)
+        assert steps.count(1) == 1 and steps.count(2) == 1 and 3 not in steps
+    wrapped = [{(a, b) for a in config.tx_off for b in config.tx_off if (b - a) % BINS in (1, 2) and b < a}
+               for config in FORWARD_CONFIGS]
+    assert wrapped == [set(), {(126, 0)}, {(127, 0)}]
+
+
+@test
+def forward_scenes_give_the_planned_targets():
+    for tx_off, clusters, move, result in forward_gates():
+        moved = [[(shift + move) % BINS for shift in shifts] for shifts, _, _ in clusters]
+        assert sorted(shift for shift, _ in result.candidates) == sorted(sum(moved, []))
+        scores = dict(result.candidates)
+        for shifts, (_, levels, _) in zip(moved, clusters):
+            total = sum(levels)
+            assert [scores[shift] for shift in shifts] == [3 * level + total for level in levels]
+        winners = sorted((winner + move) % BINS for _, _, winner in clusters)
+        assert sorted(shift for shift, _ in result.targets) == winners, (tx_off, move, result.targets)
+
+
+@test
+def forward_scenes_catch_every_missed_forward():
+    for tx_off, clusters, move, result in forward_gates():
+        for shifts, _, _ in clusters:
+            moved = [(shift + move) % BINS for shift in shifts]
+            changed = []
+            for distance in (1, 2):
+                missed = {(b, distance) for a in moved for b in moved if b - a == distance}
+                if missed:
+                    targets, _ = resolve_stale(result.candidates, tx_off, missed)
+                    changed.append(targets != result.targets)
+
+            # Check a pair for its own forward, and a chain of three for at least one of the two
+            assert all(changed) if len(shifts) == 2 else any(changed), (tx_off, move, shifts, changed)
+
+
+@test
+def forward_scenes_catch_a_kept_gate_start():
+    results = list(forward_gates())
+    caught = []
+    for (tx_off, _, first, earlier), (_, _, move, later) in zip(results[0::2], results[1::2]):
+        assert first == 0 and move > 0
+        _, table = resolve_stale(earlier.candidates, tx_off)
+        for start in (0, 1):
+            targets, _ = resolve_stale(later.candidates, tx_off, previous=table, starts={start})
+            if targets != later.targets:
+                caught.append((tx_off, start))
+    assert [start for _, start in caught] == [1, 1, 0], caught
 
 
 @test
