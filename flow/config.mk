@@ -75,7 +75,7 @@ export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)place_post.tcl
 # clock tree
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
-export CTS_BUF_DISTANCE = 100
+export CTS_BUF_DISTANCE = 300
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.03
@@ -83,3 +83,7 @@ export SETUP_SLACK_MARGIN = 0.0
 
 # reports
 export SKIP_REPORT_METRICS = 1
+
+# routing
+# Fill with filler cells only, because the decap cells break rule M1.b next to some cells.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

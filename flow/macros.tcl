@@ -111,3 +111,24 @@ odb::dbBlockage_create $block \
     [expr {round($west_column * $dbu)}] $back_south \
     [expr {round(($west_column + $field_width) * $dbu)}] $back_north
 
+
+# Keep the global placer out of the two pin channels and the band north of the field with soft
+# blockages. Cells there reach the west region only across the field, whose macros leave no vertical
+# track below Metal5, and global routing overflowed over the field. Legalization may still use these
+# rows, so the read capture cells and repair buffers can sit in the channels.
+proc soft_blockage {x0 y0 x1 y1} {
+    set blockage [odb::dbBlockage_create [ord::get_db_block] $x0 $y0 $x1 $y1]
+    $blockage setSoft
+}
+
+set margin [expr {round($halo * $dbu)}]
+set field_x0 [expr {round($west_column * $dbu)}]
+set field_x1 [expr {round(($west_column + $field_width) * $dbu)}]
+foreach {south north} {u_bank1_low u_bank0_low u_bank1_high u_bank0_high} {
+    soft_blockage $field_x0 [expr {[[[find_macro $spectra "u_spectra_buffer/$south/*"] getBBox] yMax] + $margin}] \
+        $field_x1 [expr {[[[find_macro $spectra "u_spectra_buffer/$north/*"] getBBox] yMin] - $margin}]
+}
+set field_north [expr {[[[find_macro $spectra "u_spectra_buffer/u_bank0_low/*"] getBBox] yMax] + $margin}]
+if {$field_north < [$core yMax]} {
+    soft_blockage $field_x0 $field_north $field_x1 [$core yMax]
+}

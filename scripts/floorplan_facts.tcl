@@ -25,6 +25,11 @@ proc scan_loads {net} {
         set inst [$iterm getInst]
         if {[[$iterm getMTerm] getName] eq "SCD"} {
             lappend found $inst
+        } elseif {[regexp {^sg13g2_dllrq_} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "D"} {
+            set out [[$inst findITerm Q] getNet]
+            if {$out ne "NULL"} {
+                lappend found {*}[scan_loads $out]
+            }
         } elseif {[is_buffer $inst] && [$iterm isInputSignal]} {
             set out [[$inst findITerm X] getNet]
             if {$out ne "NULL"} {
