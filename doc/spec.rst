@@ -78,7 +78,7 @@ Cycle 0 is the cycle in which the gate's last beat (bin 127) is on the input por
      - 3
    * - Shift k read from the array
      - 4 + k
-   * - Score of shift k
+   * - Score of shift k, compared with its bins in the resolver
      - 7 + k
    * - Candidate of shift k at the resolver
      - 8 + k
@@ -195,11 +195,19 @@ After shift 127 the kept set holds the targets and nothing else. A candidate tha
 
 Kept entries cannot share a bin, because a candidate that takes a bin removes its previous owner. Each entry covers four distinct bins, so at most 128 / 4 = 32 entries can be kept at once, and the 32-entry set cannot overflow in any scene.
 
-The update of each candidate closes in one cycle. The bin-table read for shift k+1 happens in the cycle of the update for shift k. When two offsets differ by one (TX_OFF[b] = TX_OFF[a] + 1 mod 128), the value that shift k writes is forwarded to the read of shift k+1, because the table would still hold the old value. In the cycle of shift 0 the table and the kept set count as empty, and the edge that writes shift 0 clears the valid bits. The edge that closes shift 127 copies the kept set into a holding set and clears it, so the next gate's shift 0 can follow in the next cycle.
+Each candidate updates the table and the kept set in its own cycle, and the next shift follows in the next cycle. The table and the two sets are wide, so every decision that reaches them is made one cycle before it is used:
+
+- In the cycle of shift k the table is read for the bins of shift k+2. Where two offsets differ by two (TX_OFF[b] = TX_OFF[a] + 2 mod 128), the value that shift k writes is forwarded into that read, because the table still holds the old value.
+- In the same cycle the score of shift k+1 arrives from the matcher and is compared with its bins. Where two offsets differ by one, the value that shift k writes is forwarded in the same way. The registered result gives the taps that shift k+1 takes if it is a candidate, and the candidate flag from the peak stage qualifies it in the next cycle.
+- The kept slot that holds the owner of each bin of shift k+1, and the lowest free slot, are also found in the cycle of shift k, from the set as shift k leaves it.
+
+The edge that closes shift 127 copies the kept set into a holding set and clears both the kept set and the valid bits of the table, so the next gate's shift 0 finds them empty and can follow in the next cycle. The reads for shifts 0 and 1 of a gate are made before that edge and still see the previous gate, so they are discarded. A candidate at shift 0 takes all four of its bins, and shift 1 sees only what shift 0 writes.
+
+The bin table, the holding set and the selection order each have their own copies of the registers that drive them (the last-shift flag, the compare result and the candidate). These copies carry a keep attribute, because synthesis would otherwise merge them and put two wide fan-outs behind one register.
 
 A two-cycle step selects from the holding set in score order. The first cycle finds the strongest entry of each group of eight, and the second moves the strongest group winner into the descriptor register and clears it in the holding set. Gate done is raised in cycle 136 with the target count, also for a gate without targets, and descriptor i is written in cycle 138 + 2i. Equal scores leave lower shift first.
 
-The resolver loads its TX_OFF copy with shift 0 of a marked gate (section Configuration and commit). The last shifts of the previous gate reach it up to cycle 135 of that gate and are resolved with the previous frame's offsets.
+The resolver loads its TX_OFF copy with shift 0 of a marked gate (section Configuration and commit). The last shifts of the previous gate reach it up to cycle 135 of that gate and are resolved with the previous frame's offsets. The bin addresses and the pairs of adjacent taps of a gate are set up one cycle earlier, in cycle 7, when the score of shift 0 arrives. They are formed from the staged offsets if the gate carries the load mark and from the copy otherwise, and both are already stable in that cycle.
 
 Extraction
 ==========

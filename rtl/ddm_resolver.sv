@@ -7,6 +7,11 @@ module ddm_resolver (
   input  logic               cfg_load,
   input  logic [27:0]        cfg_tx_off,
 
+  input  logic               score_first,
+  input  logic               score_last,
+  input  logic [6:0]         score_shift,
+  input  logic signed [17:0] score,
+
   input  logic               cand_strobe,
   input  logic               cand_pass,
   input  logic               cand_first,
@@ -29,30 +34,77 @@ module ddm_resolver (
   localparam int Slots = 32;
   localparam int Rows = 8;
   localparam int Columns = 16;
+  localparam int Groups = 4;
+  localparam int GroupSize = 8;
 
   typedef logic signed [17:0] score_t;
 
   logic gate_start;
   logic gate_end;
-  logic update;
 
   assign gate_start = cand_strobe & cand_first;
   assign gate_end = cand_strobe & cand_last;
-  assign update = cand_strobe & cand_pass;
+
+  // Register two copies of the last flag, one to clear the bin table and the kept set
+  // and one to load the holding set. Each copy drives hundreds of flip-flops, so the
+  // keep attribute stops synthesis from merging them.
+  logic gate_clear;
+  logic hold_load;
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gate_clear <= 1'b0;
+    end else begin
+      gate_clear <= score_last;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_load <= 1'b0;
+    end else begin
+      hold_load <= score_last;
+    end
+  end
 
   // Offset copy
   logic [Taps-1:0][6:0] tx_off;
-  logic [Taps-1:0][6:0] offset;
-  logic                 offset_load;
-
-  assign offset_load = gate_start & cfg_load;
-  assign offset = offset_load ? cfg_tx_off : tx_off;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tx_off <= '0;
-    end else if (offset_load) begin
+    end else if (gate_start && cfg_load) begin
       tx_off <= cfg_tx_off;
+    end
+  end
+
+  // Set up a gate in the cycle before its shift 0, when its score arrives. The load
+  // mark and the staged offsets of the gate are already stable in that cycle.
+  logic [Taps-1:0][6:0] offset;
+  logic [Taps-1:0][6:0] read_bin;
+
+  assign offset = cfg_load ? cfg_tx_off : tx_off;
+
+  always_comb begin
+    for (int t = 0; t < Taps; t++) begin
+      read_bin[t] = offset[t] + 7'd2;
+    end
+  end
+
+  // Mark the tap pairs whose bins meet one and two shifts apart
+  logic [Taps-1:0][Taps-1:0] adjacent_one;
+  logic [Taps-1:0][Taps-1:0] adjacent_two;
+
+  always_ff @(posedge clk) begin
+    if (score_first) begin
+      for (int a = 0; a < Taps; a++) begin
+        for (int b = 0; b < Taps; b++) begin
+          adjacent_one[a][b] <= offset[b] == offset[a] + 7'd1;
+          adjacent_two[a][b] <= offset[b] == offset[a] + 7'd2;
+        end
+      end
     end
   end
 
@@ -65,35 +117,25 @@ module ddm_resolver (
     return Columns'(1) << column;
   endfunction
 
-  logic [Taps-1:0][6:0] next_bin;
-  logic [Taps-1:0][6:0] after_bin;
-
-  always_comb begin
-    for (int t = 0; t < Taps; t++) begin
-      next_bin[t] = offset[t] + 7'd1;
-      after_bin[t] = offset[t] + 7'd2;
-    end
-  end
-
-  logic [Taps-1:0][Rows-1:0]    read_row;
-  logic [Taps-1:0][Columns-1:0] read_column;
-  logic [Taps-1:0][Rows-1:0]    write_row_ahead;
-  logic [Taps-1:0][Columns-1:0] write_column_ahead;
+  // Step the addresses one bin per shift. In the cycle of shift k the table
+  // writes bin k + TX_OFF and reads bin k + 2 + TX_OFF.
   logic [Taps-1:0][Rows-1:0]    write_row;
   logic [Taps-1:0][Columns-1:0] write_column;
+  logic [Taps-1:0][Rows-1:0]    read_row;
+  logic [Taps-1:0][Columns-1:0] read_column;
 
-  // Step the addresses one bin per shift from the gate start, so none depends on cand_shift.
-  // The read made in the gate start cycle is discarded, so its address is free.
   always_ff @(posedge clk) begin
     for (int t = 0; t < Taps; t++) begin
-      if (gate_start) begin
-        write_row_ahead[t] <= row_of(next_bin[t][6:4]);
-        write_column_ahead[t] <= column_of(next_bin[t][3:0]);
-        read_row[t] <= row_of(after_bin[t][6:4]);
-        read_column[t] <= column_of(after_bin[t][3:0]);
+      if (score_first) begin
+        write_row[t] <= row_of(offset[t][6:4]);
+        write_column[t] <= column_of(offset[t][3:0]);
+        read_row[t] <= row_of(read_bin[t][6:4]);
+        read_column[t] <= column_of(read_bin[t][3:0]);
       end else begin
-        write_row_ahead[t] <= read_row[t];
-        write_column_ahead[t] <= read_column[t];
+        write_column[t] <= {write_column[t][Columns-2:0], write_column[t][Columns-1]};
+        if (write_column[t][Columns-1]) begin
+          write_row[t] <= {write_row[t][Rows-2:0], write_row[t][Rows-1]};
+        end
         read_column[t] <= {read_column[t][Columns-2:0], read_column[t][Columns-1]};
         if (read_column[t][Columns-1]) begin
           read_row[t] <= {read_row[t][Rows-2:0], read_row[t][Rows-1]};
@@ -102,156 +144,26 @@ module ddm_resolver (
     end
   end
 
-  always_comb begin
-    for (int t = 0; t < Taps; t++) begin
-      write_row[t] = gate_start ? row_of(offset[t][6:4]) : write_row_ahead[t];
-      write_column[t] = gate_start ? column_of(offset[t][3:0]) : write_column_ahead[t];
-    end
-  end
-
-  // Tap pairs whose bins meet one shift apart
-  logic [Taps-1:0][Taps-1:0] adjacent;
-
-  always_comb begin
-    for (int a = 0; a < Taps; a++) begin
-      for (int b = 0; b < Taps; b++) begin
-        adjacent[a][b] = offset[b] == offset[a] + 7'd1;
-      end
-    end
-  end
-
-  // Bin table and the entries read for this shift
-  logic [Bins-1:0]      bin_valid;
-  score_t [Bins-1:0]    bin_score;
-  logic [Bins-1:0][6:0] bin_owner;
-
-  logic [Taps-1:0]      read_valid;
-  score_t [Taps-1:0]    read_score;
-  logic [Taps-1:0][6:0] read_owner;
-
-  // Take every tap that beats its bin
-  logic [Taps-1:0] occupied;
+  // Taps that the shift takes. The compare with the bins is made one cycle
+  // ahead and holds if the shift passes the threshold.
+  logic [Taps-1:0] claim;
+  logic            claim_all;
   logic [Taps-1:0] take;
   logic            enter;
 
-  always_comb begin
-    for (int t = 0; t < Taps; t++) begin
-      occupied[t] = read_valid[t] & ~gate_start;
-      take[t] = update & (~occupied[t] | (cand_score > read_score[t]));
-    end
-  end
+  assign take = claim & {Taps{cand_pass}};
+  assign enter = claim_all & cand_pass;
 
-  assign enter = &take;
+  // Keep separate copies of the compare and the candidate for the table write, so that
+  // its fan-out stays off the kept set
+  logic [Taps-1:0] write_claim;
+  score_t          write_score;
+  logic [6:0]      write_shift;
 
-  // Kept set
-  logic [Slots-1:0]       kept_valid;
-  logic [Slots-1:0][6:0]  kept_shift;
-  score_t [Slots-1:0]     kept_score;
-  logic [5:0]             kept_count;
-
-  logic [Slots-1:0]            live;
-  logic [Taps-1:0][Slots-1:0]  owned;
-  logic [Taps-1:0]             held;
-  logic [Slots-1:0]            evict;
-
-  assign live = kept_valid & {Slots{~gate_start}};
-
-  // Match the previous owner of each bin
-  always_comb begin
-    evict = '0;
-    for (int t = 0; t < Taps; t++) begin
-      for (int j = 0; j < Slots; j++) begin
-        owned[t][j] = occupied[t] & live[j] & (kept_shift[j] == read_owner[t]);
-      end
-      held[t] = |owned[t];
-      evict = evict | (owned[t] & {Slots{take[t]}});
-    end
-  end
-
-  // Place a new entry in the lowest free slot
-  logic [Slots-1:0] vacant;
-  logic             full;
-  logic [Slots-1:0] slot;
-  logic [Slots-1:0] fill;
-
-  // Find the free slot from the registered set to keep the search off the update path.
-  assign vacant = ~kept_valid & (kept_valid + 32'd1);
-  assign full = &kept_valid;
-
-  // A full set covers every bin, so the owner of tap 0 is always evicted and its slot is reused.
-  always_comb begin
-    if (gate_start) begin
-      slot = Slots'(1);
-    end else if (full) begin
-      slot = owned[0];
-    end else begin
-      slot = vacant;
-    end
-  end
-
-  assign fill = slot & {Slots{enter}};
-
-  logic [Slots-1:0]      kept_valid_next;
-  logic [Slots-1:0][6:0] kept_shift_next;
-  score_t [Slots-1:0]    kept_score_next;
-
-  always_comb begin
-    kept_valid_next = (live & ~evict) | fill;
-    for (int j = 0; j < Slots; j++) begin
-      kept_shift_next[j] = fill[j] ? cand_shift : kept_shift[j];
-      kept_score_next[j] = fill[j] ? cand_score : kept_score[j];
-    end
-  end
-
-  // Compare the candidate with every kept entry for the selection order.
-  // Kept entries all have lower shifts, so a tie goes to the kept entry.
-  logic [Slots-1:0] outranks;
-
-  always_comb begin
-    for (int j = 0; j < Slots; j++) begin
-      outranks[j] = cand_score > kept_score[j];
-    end
-  end
-
-  // Count evictions once per entry
-  logic [Taps-1:0] dropped;
-  logic [2:0]      drop_count;
-  logic [5:0]      kept_count_next;
-  logic [3:0]      top_count;
-
-  always_comb begin
-    drop_count = '0;
-    for (int t = 0; t < Taps; t++) begin
-      dropped[t] = take[t] & held[t];
-      for (int u = 0; u < t; u++) begin
-        if (dropped[u] && read_owner[u] == read_owner[t]) begin
-          dropped[t] = 1'b0;
-        end
-      end
-      drop_count = drop_count + {2'd0, dropped[t]};
-    end
-  end
-
-  assign kept_count_next = (gate_start ? 6'd0 : kept_count) + {5'd0, enter} - {3'd0, drop_count};
-  assign top_count = (kept_count_next > 6'd8) ? 4'd8 : kept_count_next[3:0];
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      kept_valid <= '0;
-      kept_count <= '0;
-    end else if (gate_end) begin
-      kept_valid <= '0;
-      kept_count <= '0;
-    end else begin
-      kept_valid <= kept_valid_next;
-      kept_count <= kept_count_next;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    kept_shift <= kept_shift_next;
-    kept_score <= kept_score_next;
-  end
+  // Bin table
+  logic [Bins-1:0]      bin_valid;
+  score_t [Bins-1:0]    bin_score;
+  logic [Bins-1:0][6:0] bin_owner;
 
   // Write the taken bins
   logic [Bins-1:0] bin_write;
@@ -260,38 +172,43 @@ module ddm_resolver (
     for (int b = 0; b < Bins; b++) begin
       bin_write[b] = 1'b0;
       for (int t = 0; t < Taps; t++) begin
-        bin_write[b] = bin_write[b] | (take[t] & write_row[t][b / Columns] & write_column[t][b % Columns]);
+        bin_write[b] = bin_write[b] | (write_claim[t] & write_row[t][b / Columns] & write_column[t][b % Columns]);
       end
+      bin_write[b] = bin_write[b] & cand_pass;
     end
   end
 
-  // Clear the table in the same edge as the first writes of a gate
+  // Clear the table with shift 127, so that shift 0 finds it empty
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bin_valid <= '0;
+    end else if (gate_clear) begin
+      bin_valid <= '0;
     end else begin
-      bin_valid <= bin_write | (bin_valid & {Bins{~gate_start}});
+      bin_valid <= bin_valid | bin_write;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < Bins; b++) begin
       if (bin_write[b]) begin
-        bin_score[b] <= cand_score;
-        bin_owner[b] <= cand_shift;
+        bin_score[b] <= write_score;
+        bin_owner[b] <= write_shift;
       end
     end
   end
 
-  // Read the next shift, forwarding this shift's writes
-  logic [Taps-1:0]      forward;
+  // Read the bins of the shift after next and forward this shift's writes to them.
+  // The read made in the cycle before shift 0 is for shift 1 and still sees the
+  // previous gate, so it is dropped.
+  logic [Taps-1:0]      forward_two;
   logic [Taps-1:0]      found_valid;
   score_t [Taps-1:0]    found_score;
   logic [Taps-1:0][6:0] found_owner;
 
   always_comb begin
     for (int a = 0; a < Taps; a++) begin
-      forward[a] = |(adjacent[a] & take);
+      forward_two[a] = |(adjacent_two[a] & take);
       found_valid[a] = 1'b0;
       found_score[a] = '0;
       found_owner[a] = '0;
@@ -305,21 +222,241 @@ module ddm_resolver (
     end
   end
 
+  logic [Taps-1:0]      ahead_valid;
+  score_t [Taps-1:0]    ahead_score;
+  logic [Taps-1:0][6:0] ahead_owner;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_valid <= '0;
+      ahead_valid <= '0;
     end else begin
       for (int a = 0; a < Taps; a++) begin
-        read_valid[a] <= forward[a] | (found_valid[a] & ~gate_start);
+        ahead_valid[a] <= ~score_first & (forward_two[a] | found_valid[a]);
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int a = 0; a < Taps; a++) begin
-      read_score[a] <= forward[a] ? cand_score : found_score[a];
-      read_owner[a] <= forward[a] ? cand_shift : found_owner[a];
+      ahead_score[a] <= forward_two[a] ? cand_score : found_score[a];
+      ahead_owner[a] <= forward_two[a] ? cand_shift : found_owner[a];
     end
+  end
+
+  // Compare the next score with its bins, forwarding this shift's writes.
+  // Every tap of shift 0 is free.
+  logic [Taps-1:0] forward_one;
+  logic            beats_current;
+  logic [Taps-1:0] beats_ahead;
+  logic [Taps-1:0] claim_next;
+
+  assign beats_current = score > cand_score;
+
+  always_comb begin
+    for (int a = 0; a < Taps; a++) begin
+      forward_one[a] = |(adjacent_one[a] & take);
+      beats_ahead[a] = ~ahead_valid[a] | (score > ahead_score[a]);
+      claim_next[a] = score_first | (forward_one[a] ? beats_current : beats_ahead[a]);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      claim <= '0;
+      claim_all <= 1'b0;
+    end else begin
+      claim <= claim_next;
+      claim_all <= &claim_next;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_claim <= '0;
+    end else begin
+      write_claim <= claim_next;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    write_score <= score;
+    write_shift <= score_shift;
+  end
+
+  // Kept set
+  logic [Slots-1:0]      kept_valid;
+  logic [Slots-1:0][6:0] kept_shift;
+  score_t [Slots-1:0]    kept_score;
+  logic [5:0]            kept_count;
+
+  // Evict the kept owners of the taken bins, whose slots are found one cycle ahead
+  logic [Taps-1:0][Slots-1:0] owned;
+  logic [Taps-1:0]            held;
+  logic [Slots-1:0]           evict;
+
+  always_comb begin
+    evict = '0;
+    for (int t = 0; t < Taps; t++) begin
+      held[t] = |owned[t];
+      evict = evict | (owned[t] & {Slots{take[t]}});
+    end
+  end
+
+  // Place a new entry in the lowest free slot, which is also found one cycle ahead
+  function automatic logic [Slots-1:0] lowest_free(input logic [Slots-1:0] valid);
+    logic [Groups-1:0] group_free;
+    logic [Groups-1:0] group_first;
+    logic [Slots-1:0]  result;
+
+    // Search the groups of eight and the slots inside each group side by side
+    for (int g = 0; g < Groups; g++) begin
+      group_free[g] = ~&valid[g * GroupSize +: GroupSize];
+    end
+    for (int g = 0; g < Groups; g++) begin
+      group_first[g] = group_free[g];
+      for (int h = 0; h < g; h++) begin
+        group_first[g] = group_first[g] & ~group_free[h];
+      end
+    end
+    for (int g = 0; g < Groups; g++) begin
+      for (int i = 0; i < GroupSize; i++) begin
+        result[g * GroupSize + i] = group_first[g] & ~valid[g * GroupSize + i];
+        for (int m = 0; m < i; m++) begin
+          result[g * GroupSize + i] = result[g * GroupSize + i] & valid[g * GroupSize + m];
+        end
+      end
+    end
+    return result;
+  endfunction
+
+  logic [Slots-1:0] vacant;
+  logic             full;
+  logic [Slots-1:0] slot;
+  logic [Slots-1:0] fill;
+
+  // A full set covers every bin, so the owner of tap 0 is always evicted and its slot is reused.
+  assign slot = full ? owned[0] : vacant;
+  assign fill = slot & {Slots{enter}};
+
+  logic [Slots-1:0]      kept_valid_next;
+  logic [Slots-1:0][6:0] kept_shift_next;
+  score_t [Slots-1:0]    kept_score_next;
+
+  always_comb begin
+    kept_valid_next = (kept_valid & ~evict) | fill;
+    for (int j = 0; j < Slots; j++) begin
+      kept_shift_next[j] = fill[j] ? cand_shift : kept_shift[j];
+      kept_score_next[j] = fill[j] ? cand_score : kept_score[j];
+    end
+  end
+
+  // Find the slots of the next shift's bin owners. An owner forwarded from this shift
+  // holds the slot that this shift fills, if it enters. An owner read from the table
+  // has a lower shift and must still be kept after this shift's evictions.
+  logic [Taps-1:0]            next_valid;
+  logic [Taps-1:0][Slots-1:0] owned_next;
+
+  always_comb begin
+    for (int t = 0; t < Taps; t++) begin
+      next_valid[t] = ~score_first & (forward_one[t] | ahead_valid[t]);
+      for (int j = 0; j < Slots; j++) begin
+        if (forward_one[t]) begin
+          owned_next[t][j] = next_valid[t] & fill[j];
+        end else begin
+          owned_next[t][j] = next_valid[t] & kept_valid[j] & ~evict[j] & (kept_shift[j] == ahead_owner[t]);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      owned <= '0;
+    end else begin
+      owned <= owned_next;
+    end
+  end
+
+  // Compare the candidate with every kept entry for the selection order, using a copy
+  // of the score that drives nothing else.
+  // Kept entries all have lower shifts, so a tie goes to the kept entry.
+  score_t           order_score;
+  logic [Slots-1:0] outranks;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    order_score <= score;
+  end
+
+  always_comb begin
+    for (int j = 0; j < Slots; j++) begin
+      outranks[j] = order_score > kept_score[j];
+    end
+  end
+
+  // Count each evicted entry once. Taps with the same owner share its slot.
+  logic [Taps-1:0] dropped;
+  logic [Taps:0]   drops;
+
+  always_comb begin
+    for (int t = 0; t < Taps; t++) begin
+      dropped[t] = take[t] & held[t];
+      for (int u = 0; u < t; u++) begin
+        if (take[u] && (owned[u] & owned[t]) != '0) begin
+          dropped[t] = 1'b0;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    drops = '0;
+    drops[$countones(dropped)] = 1'b1;
+  end
+
+  // Form the count for every number of drops from the registered count, so that
+  // only a select follows the evictions
+  logic [Taps:0][5:0] count_after;
+  logic [Taps:0][3:0] top_after;
+  logic [5:0]         kept_count_next;
+  logic [3:0]         top_count;
+
+  always_comb begin
+    kept_count_next = '0;
+    top_count = '0;
+    for (int d = 0; d <= Taps; d++) begin
+      count_after[d] = kept_count + {5'd0, enter} - 6'(d);
+      top_after[d] = (count_after[d] > 6'd8) ? 4'd8 : count_after[d][3:0];
+      kept_count_next = kept_count_next | (count_after[d] & {6{drops[d]}});
+      top_count = top_count | (top_after[d] & {4{drops[d]}});
+    end
+  end
+
+  // Clear the kept set with shift 127
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      kept_valid <= '0;
+      kept_count <= '0;
+      vacant <= Slots'(1);
+      full <= 1'b0;
+    end else if (gate_clear) begin
+      kept_valid <= '0;
+      kept_count <= '0;
+      vacant <= Slots'(1);
+      full <= 1'b0;
+    end else begin
+      kept_valid <= kept_valid_next;
+      kept_count <= kept_count_next;
+      vacant <= lowest_free(kept_valid_next);
+      full <= &kept_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    kept_shift <= kept_shift_next;
+    kept_score <= kept_score_next;
   end
 
   // Report the gate
@@ -341,7 +478,7 @@ module ddm_resolver (
     .rst_n      (rst_n),
     .fill       (fill),
     .outranks   (outranks),
-    .load       (gate_end),
+    .load       (hold_load),
     .load_count (top_count),
     .load_valid (kept_valid_next),
     .load_shift (kept_shift_next),

@@ -25,8 +25,8 @@ module ddm_resolver_select (
   localparam int GroupSize = 8;
 
   // Order by score, then by lower shift
-  function automatic logic [24:0] rank(input logic [17:0] score, input logic [6:0] shift);
-    return {~score[17], score[16:0], ~shift};
+  function automatic logic [24:0] rank(input logic [17:0] entry_score, input logic [6:0] entry_shift);
+    return {~entry_score[17], entry_score[16:0], ~entry_shift};
   endfunction
 
   // Holding set
