@@ -90,6 +90,16 @@ check-withdrawn:
 early:
 	signoff run signoff/ddm.toml --early $(PLACED_ODB) -j 4
 
+# scan shift on the placed netlist, reset X-propagation on the RTL
+.PHONY: scan-shift xprop bad-scan bad-xprop
+SCAN_ODB := $(PLACED_ODB)
+
+scan-shift:
+	scripts/scan_shift --odb $(SCAN_ODB) --platform $(PLATFORM_DIR) --out build/scan_shift
+
+xprop:
+	scripts/xprop_reset --out build/xprop
+
 # checks on bad inputs, each expected to fail
 BAD := build/ci/bad
 
@@ -109,20 +119,52 @@ bad-place:
 	@{ cat constraints/ddm_func.sdc; echo 'set_false_path -hold -to [get_ports no_such_port]'; } > $(BAD)/ddm_func.sdc
 	@! DDM_ODB=$(PLACED_ODB) DDM_SDC=$(BAD)/ddm_func.sdc DDM_PLATFORM=$(PLATFORM_DIR) $(OPENROAD) flow/check_place.tcl
 
+# Open one scan link, then swap two. A swap within one chain leaves a loop off
+# every chain, and a swap across chains starts each on the other's input.
+BAD_SCAN := build/scan_shift/bad
+
+bad-scan:
+	@rm -rf $(BAD_SCAN) && mkdir -p $(BAD_SCAN)
+	@DDM_ODB=$(SCAN_ODB) DDM_NETLIST=$(BAD_SCAN)/ddm.v $(OPENROAD) scripts/scan_shift_netlist.tcl
+	@scripts/scan_shift_mutate $(BAD_SCAN)/ddm.v $(BAD_SCAN)/open.v --open 5000
+	@scripts/scan_shift --netlist $(BAD_SCAN)/open.v --platform $(PLATFORM_DIR) --out $(BAD_SCAN)/open \
+		> $(BAD_SCAN)/open.log 2>&1; status=$$?; cat $(BAD_SCAN)/open.log; \
+		test $$status -ne 0 && grep -q 'has no SCD link' $(BAD_SCAN)/open.log
+	@scripts/scan_shift_mutate $(BAD_SCAN)/ddm.v $(BAD_SCAN)/swap.v --swap 1000 9000
+	@scripts/scan_shift --netlist $(BAD_SCAN)/swap.v --platform $(PLATFORM_DIR) --out $(BAD_SCAN)/swap \
+		> $(BAD_SCAN)/swap.log 2>&1; status=$$?; cat $(BAD_SCAN)/swap.log; \
+		test $$status -ne 0 && grep -qE 'starts at scan_in|on no chain' $(BAD_SCAN)/swap.log
+
+# drop the reset of out_valid from a copy of the RTL and expect it to stay unknown
+BAD_XPROP := build/xprop/bad
+
+bad-xprop:
+	@rm -rf $(BAD_XPROP) && mkdir -p $(BAD_XPROP)
+	@cp -r design.json rtl $(BAD_XPROP)/
+	@sed -i "/^      out_valid <= 1'b0;$$/d" $(BAD_XPROP)/rtl/ddm_extract.sv
+	@! cmp -s rtl/ddm_extract.sv $(BAD_XPROP)/rtl/ddm_extract.sv
+	@scripts/xprop_reset --root $(BAD_XPROP) --out $(BAD_XPROP)/run > $(BAD_XPROP)/run.log 2>&1; \
+		status=$$?; cat $(BAD_XPROP)/run.log; \
+		test $$status -ne 0 && grep -q 'unknown out_valid' $(BAD_XPROP)/run.log
+
 # continuous integration: every step runs, and the last line counts them
 CI_STEPS := \
 	lock:signoff-lock \
 	function:signoff-function \
 	mutants:signoff-mutants \
 	unit:unit \
+	xprop:xprop \
 	place:place \
 	check-place:check-place \
+	scan-shift:scan-shift \
 	early:early \
 	check-floorplan:check-floorplan \
 	check-withdrawn:check-withdrawn \
 	bad-withdrawn:bad-withdrawn \
 	bad-floorplan:bad-floorplan \
-	bad-place:bad-place
+	bad-place:bad-place \
+	bad-scan:bad-scan \
+	bad-xprop:bad-xprop
 
 signoff-lock:
 	signoff lock

@@ -328,6 +328,18 @@ Full scan uses eight chains from ``scan_in[7:0]`` to ``scan_out[7:0]``. In the `
 
 Clock gating is kept under scan. The clock gates are ``sg13g2_slgcp_1`` with ``scan_en`` on ``SCE``. The cell comes in one size, and the kit's fanout limit of eight binds on clocks, so no gate drives more than eight sinks. The spectrum array has two gates per bin row of each half, seven flip-flops each, which is 512 gates for its 3,584 flip-flops.
 
+The flow stitches the chains by location after global placement. The scan flip-flops are ordered along a serpentine of 40 um bands, the 1,500 or so ``pclk`` flip-flops first, and the order is cut into eight chains of equal length (1,735 or 1,736). Only chain 0 changes clock, from ``pclk`` to ``clk``, and an ``sg13g2_dllrq_1`` latch that is open while ``pclk`` is low holds its data across the change.
+
+Clock tree
+==========
+
+Each clock enters at its port and is built by the tree builder in a tree of its own. The plan for ``clk`` is:
+
+- Leaves of at most eight sinks within 60 um, because the kit's fanout limit of eight applies to clock nets too. Each clock gate already drives at most eight flip-flops.
+- Trunk buffers every 300 um at most. A 100 um spacing gave 20 stages of ``sg13g2_buf_16`` across the 3.3 mm die, 3.7 ns of insertion delay and 1.35 ns of skew.
+- The SRAM clock pins and the clock gates on a tree of their own, which the builder balances against the registers. The SRAM clock pins must arrive earlier than the read capture registers, which gives the 6.4 ns macro read more of the cycle and adds hold margin at the SRAM inputs. A trial tree on the placed block gave 2.60 to 2.64 ns at the spectra macros against 2.69 to 3.23 ns at the capture registers, at the slow corner.
+- After the tree, the flow reads the constraints again with the built tree, so that the port budgets count from the mean clock arrival, and repairs setup and hold.
+
 Floorplan
 =========
 

@@ -84,7 +84,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
                 $tie_cell setPlacementStatus PLACED
             }
             set latch [odb::dbInst_create $block [$db findMaster sg13g2_dllrq_1] scan_lockup_$latches]
-            set latch_net [odb::dbNet_create $block scan_lockup_$latches]
+            set latch_net [odb::dbNet_create $block scan_lockup_q_$latches]
             [$latch findITerm D] connect $previous_net
             [$latch findITerm GATE_N] connect [[$previous_inst findITerm CLK] getNet]
             [$latch findITerm RESET_B] connect $tie_high
