@@ -45,7 +45,7 @@ export ABC_CLOCK_PERIOD_IN_PS = 8680
 # floorplan
 export DDM_UTILIZATION = 0.53
 export DDM_ASPECT = 2.0
-export DDM_CHANNEL = 90
+export DDM_CHANNEL = 150
 export DDM_HALO = 10
 export DDM_EAST_STRIP = 160
 export DDM_APB_ROOM = 60
