@@ -385,11 +385,44 @@ def check_forward_gate(name, gate, clusters, move):
                            % (name, gate.number, result.targets, winners))
 
 
+# Triples (owner, loser, reader), one for each tap t. The loser fails tap t on a bin that the
+# owner took earlier, and the reader meets that bin through a third tap at least three shifts
+# after the loser, so it compares with the table and not with a forwarded write. The loser's
+# score lies below the other two, so a loser whose failed write still reached the table would
+# let the reader past the owner, or leave the owner kept once the reader takes the bin.
+LOSS_CONFIG = Config(enable=1, mag_shift=0, threshold=167, tx_off=(0, 20, 50, 90), guard_off=(72, 0, 0, 0))
+LOSS_TRIPLES = ((34, 54, 92), (5, 35, 55), (29, 69, 99), (18, 76, 116))
+LOSS_LEVELS = ((1100, 640, 840), (1040, 620, 880), (1000, 600, 800), (960, 560, 760))
+
+
+def loss_scene(reader_wins):
+    """The loss triples, with the owner stronger than the reader or the reader stronger than the owner."""
+    targets = []
+    for shifts, (owner, loser, reader) in zip(LOSS_TRIPLES, LOSS_LEVELS):
+        if reader_wins:
+            owner, reader = reader, owner
+        targets += zip(shifts, (owner, loser, reader))
+    return exact_spectrum(target_levels(targets, LOSS_CONFIG.tx_off))
+
+
+def check_loss_gate(name, gate, reader_wins):
+    """Demand exactly the triple shifts as candidates and the owners, or the readers, as targets."""
+    result = gate.result
+    shifts = sorted(sum(LOSS_TRIPLES, ()))
+    if sorted(shift for shift, _ in result.candidates) != shifts:
+        raise RuntimeError("%s: loss gate %d has candidates %s" % (name, gate.number, result.candidates))
+    winners = sorted(triple[2 if reader_wins else 0] for triple in LOSS_TRIPLES)
+    if sorted(shift for shift, _ in result.targets) != winners:
+        raise RuntimeError("%s: loss gate %d gives targets %s, planned %s"
+                           % (name, gate.number, result.targets, winners))
+
+
 def resolver():
     case = Case("resolver", 606, "resolver scenes with shared bins in two Doppler positions each, "
                 "a gate with more than sixteen candidates, full kept sets with equal scores "
-                "and refilled entries, and candidates on consecutive shifts that meet through "
-                "offsets one and two bins apart")
+                "and refilled entries, candidates on consecutive shifts that meet through "
+                "offsets one and two bins apart, and bins that a weaker candidate fails to take "
+                "and a later candidate reads")
     three = Config(enable=1, mag_shift=0, threshold=255, tx_off=(0, 20, 50, 90), guard_off=(3, 0, 0, 0))
     ghosts = Config(enable=1, mag_shift=0, threshold=64, tx_off=(0, 24, 56, 96), guard_off=(12, 0, 0, 0))
     five = Config(enable=1, mag_shift=0, threshold=64, tx_off=(0, 21, 42, 63), guard_off=(84, 0, 0, 0))
@@ -433,6 +466,12 @@ def resolver():
             forward_gates.append((clusters, offset))
             case.gate(forward_scene(config, clusters, offset), sof=number == 0, planned=len(clusters))
 
+    # Bins lost by one candidate and read by a later one, first held by the owner, then taken by the reader
+    sof = max(case.configure(next_commit(sof), LOSS_CONFIG), case.now)
+    case.until(sof)
+    for reader_wins in (False, True):
+        case.gate(loss_scene(reader_wins), sof=not reader_wins, planned=len(LOSS_TRIPLES))
+
     def check(model):
         for gate in model.gates[:2]:
             shifts = [shift for shift, _ in gate.result.targets]
@@ -458,8 +497,10 @@ def resolver():
                 raise RuntimeError("resolver: full set gives targets %s" % result.targets)
             if result.noise < 0x3000:
                 raise RuntimeError("resolver: full-set noise %#x lacks bits 12 and 13" % result.noise)
-        for gate, (clusters, move) in zip(model.gates[12:], forward_gates):
+        for gate, (clusters, move) in zip(model.gates[12:18], forward_gates):
             check_forward_gate("resolver", gate, clusters, move)
+        for gate, reader_wins in zip(model.gates[18:], (False, True)):
+            check_loss_gate("resolver", gate, reader_wins)
     case.checks.append(check)
     end = case.now
     case.idle(400)

@@ -10,11 +10,12 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from ddm_model import (BINS, COMMIT, CORE_STATUS, LIST_LO, LIST_SEQ, STRAY_COUNT, Config,
                        bank_of, beat_magnitude, header_word,
-                       pack_descriptor, resolve_order_free, resolve_per_bin, score_gate, simulate,
-                       unpack_descriptor)
+                       covered_bins, pack_descriptor, resolve_order_free, resolve_per_bin, score_gate,
+                       simulate, unpack_descriptor)
 from scenes import (Case, class_levels, exact_spectrum, noise_word, pack_channels, target_levels,
                     target_scene)
-from cases import FORWARD_CLUSTERS, FORWARD_CONFIGS, FORWARD_MOVES, forward_scene
+from cases import (FORWARD_CLUSTERS, FORWARD_CONFIGS, FORWARD_MOVES, LOSS_CONFIG, LOSS_TRIPLES,
+                   forward_scene, loss_scene)
 
 TESTS = []
 
@@ -209,6 +210,83 @@ def forward_scenes_catch_a_kept_gate_start():
             if targets != later.targets:
                 caught.append((tx_off, start))
     assert [start for _, start in caught] == [1, 1, 0], caught
+
+
+def resolve_lost(candidates, tx_off, faults=()):
+    """Bin-table resolver in which a failed tap still writes its bin, for the (tap, bin) pairs in faults.
+
+    The failed write evicts nothing and reaches the table one shift later, so the next two shifts
+    still see the bin as it stood before it.
+    """
+    table = [None] * BINS
+    before = [None] * BINS
+    kept = {}
+    for shift, score in candidates:
+        taken = 0
+        for tap, offset in enumerate(tx_off):
+            position = (shift + offset) % BINS
+            owner = table[position]
+            if owner is not None and owner[2] and shift - owner[0] < 3:
+                owner = before[position]
+            if owner is None or score > owner[1]:
+                if owner is not None:
+                    kept.pop(owner[0], None)
+                table[position] = (shift, score, False)
+                taken += 1
+            elif (tap, position) in faults:
+                before[position] = owner
+                table[position] = (shift, score, True)
+        if taken == len(tx_off):
+            kept[shift] = score
+    return sorted(kept.items(), key=lambda item: (-item[1], item[0]))[:8]
+
+
+def loss_gates():
+    for reader_wins in (False, True):
+        yield reader_wins, score_gate(loss_scene(reader_wins), [0] * BINS, LOSS_CONFIG)
+
+
+@test
+def lost_write_resolver_without_faults_agrees():
+    rng = random.Random(14)
+    for _ in range(1000):
+        offsets = rng.sample(range(BINS), 4)
+        shifts = sorted(rng.sample(range(BINS), rng.choice((8, 40, 128))))
+        candidates = [(shift, rng.randint(1, 50)) for shift in shifts]
+        assert resolve_lost(candidates, offsets) == resolve_per_bin(candidates, offsets)[:8]
+
+
+@test
+def loss_triples_meet_on_one_bin():
+    tx_off = LOSS_CONFIG.tx_off
+    for tap, (owner, loser, reader) in enumerate(LOSS_TRIPLES):
+        lost = (loser + tx_off[tap]) % BINS
+        owner_taps = [t for t, offset in enumerate(tx_off) if (owner + offset) % BINS == lost]
+        reader_taps = [t for t, offset in enumerate(tx_off) if (reader + offset) % BINS == lost]
+        assert len(owner_taps) == 1 and len(reader_taps) == 1
+        assert len({tap, owner_taps[0], reader_taps[0]}) == 3, (tap, owner_taps, reader_taps)
+        assert owner < loser and reader >= loser + 3
+        assert len(covered_bins(owner, tx_off) & covered_bins(reader, tx_off)) == 1
+    bins = [set().union(*(covered_bins(shift, tx_off) for shift in triple)) for triple in LOSS_TRIPLES]
+    assert sum(len(group) for group in bins) == len(set().union(*bins))
+
+
+@test
+def loss_scenes_catch_every_lost_write():
+    for reader_wins, result in loss_gates():
+        shifts = sorted(sum(LOSS_TRIPLES, ()))
+        assert sorted(shift for shift, _ in result.candidates) == shifts
+        scores = dict(result.candidates)
+        for owner, loser, reader in LOSS_TRIPLES:
+            assert scores[loser] < min(scores[owner], scores[reader])
+            assert (scores[reader] > scores[owner]) == reader_wins
+        winners = sorted(triple[2 if reader_wins else 0] for triple in LOSS_TRIPLES)
+        assert sorted(shift for shift, _ in result.targets) == winners
+        assert resolve_lost(result.candidates, LOSS_CONFIG.tx_off) == result.targets
+        for tap, (_, loser, _) in enumerate(LOSS_TRIPLES):
+            fault = (tap, (loser + LOSS_CONFIG.tx_off[tap]) % BINS)
+            targets = resolve_lost(result.candidates, LOSS_CONFIG.tx_off, {fault})
+            assert targets != result.targets, (reader_wins, fault)
 
 
 @test
