@@ -51,3 +51,21 @@ Each row is a run that reached a stage and decided something. Slack is at the sl
      -
      -
      -
+   * - ``05-clock-tree-and-global-route.rst``
+     - ``f779164`` to ``55d0b31``
+     - clock tree, global route
+     - 0.045 after the tree (flow constraints)
+     - 0.0
+     - 0.030
+     - 24,071 (last trial)
+     -
+     - not read
+   * - ``06-placement-for-routing.rst``
+     - ``8463792``
+     - placement
+     - -0.226
+     - -0.27
+     - 0.018 (slow corner)
+     -
+     -
+     - not read
