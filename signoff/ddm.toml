@@ -61,3 +61,39 @@ scheme = "synchroniser"
 from = ["u_apb.commit_busy", "u_apb.commit_ack", "u_apb.status_ack", "u_apb.list_read_ack",
         "u_apb.frame_request", "u_apb.retired_request", "u_apb.core_ready"]
 reason = "request and acknowledge levels of the core handshakes, each through a two-stage ddm_sync"
+
+# Held words, each captured with an enable that follows from a listed synchronizer
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.host_enable", "u_apb.host_mag_shift", "u_apb.host_threshold", "u_apb.host_tx_off", "u_apb.host_guard_off"]
+to = ["u_apb.cfg_enable", "u_apb.cfg_mag_shift", "u_apb.cfg_threshold", "u_apb.cfg_tx_off", "u_apb.cfg_guard_off"]
+reason = "configuration registers, which cannot change while a commit is pending, copied into the core when the synchronized commit request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.host_list_seq"]
+to = ["u_apb.list_seq"]
+reason = "list sequence held by the host side while the list-read request is high, taken by the core on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.snapshot_enable", "u_apb.snapshot_frame_count", "u_apb.snapshot_frame_number", "u_apb.snapshot_frame_start", "u_apb.snapshot_gate_index", "u_apb.snapshot_retired", "u_apb.snapshot_staged", "u_apb.snapshot_stray", "u_apb.snapshot_write_seq"]
+to = ["u_apb.prdata"]
+reason = "status snapshot, held by the core while the status acknowledge is high, read by the APB side on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.list_result_data", "u_apb.list_result_overwritten", "u_apb.list_result_held"]
+to = ["u_apb.list_high", "u_apb.prdata", "u_apb.irq_status", "u_apb.host_list_seq", "u_apb.pslverr"]
+reason = "list-read result, held by the core while the list-read acknowledge is high, taken by the APB side on the synchronized acknowledge"
+
+# Cells that the checks would otherwise refuse
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch that the flow adds where scan chain 0 passes from pclk to clk flip-flops"
+
+[[allow]]
+what = "unread_input"
+names = ["pwdata[23]", "pwdata[31]"]
+reason = "no register has a field at these write-data bits (TX_OFFSET uses 7 bits of each byte)"
