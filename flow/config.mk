@@ -65,7 +65,7 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
 # placement and scan
-export PLACE_DENSITY = 0.62
+export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export DDM_SCAN_CHAINS = 8
