@@ -69,3 +69,12 @@ Each row is a run that reached a stage and decided something. Slack is at the sl
      -
      -
      - not read
+   * - ``07-routable-placement.rst``
+     - ``75bda0d``
+     - global route
+     - -0.020 placed; 0.006 after global route (flow constraints)
+     - -0.04 placed
+     - 0.046 placed (slow corner); 0.031 after global route
+     - 0
+     -
+     - 1,769,400 at placement (sign-off figure ``cell_area_um2``, ``8463792``)
