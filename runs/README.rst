@@ -78,3 +78,12 @@ Each row is a run that reached a stage and decided something. Slack is at the sl
      - 0
      -
      - 1,769,400 at placement (sign-off figure ``cell_area_um2``, ``8463792``)
+   * - ``08-full-signoff-on-placement.rst``
+     - ``8463792``, ``7073660``
+     - sign-off on placement
+     -
+     -
+     -
+     -
+     - no GDS
+     - 1,769,400
