@@ -26,7 +26,7 @@ GDS_KEY := $(shell echo $(ROUTE_KEY) | sha256sum | cut -c1-16)
 STAGE := bash flow/stage.sh
 
 .PHONY: setup synth floorplan place cts route gds check-place check-floorplan check-withdrawn early ci clean \
-	bad-withdrawn bad-floorplan bad-place signoff-lock signoff-function signoff-mutants report-place picture
+	bad-withdrawn bad-floorplan bad-place signoff-lock signoff-function signoff-mutants report-place picture measure
 
 -include tb/unit.mk
 
@@ -74,6 +74,15 @@ check-place:
 report-place:
 	DDM_ODB=$(PLACED_ODB) DDM_SDC=constraints/ddm_func.sdc DDM_PLATFORM=$(PLATFORM_DIR) \
 		DDM_REPORT=$(REPORTS)/3_place_timing.txt $(OPENROAD) flow/report_place.tcl
+
+# clock insertion, skew, utilization and SRAM path slack, one corner per session
+MEASURE_ODB := $(RESULTS)/4_cts.odb
+
+measure:
+	@for corner in slow fast; do \
+		MEASURE_CORNER=$$corner MEASURE_PLATFORM=$(PLATFORM_DIR) MEASURE_ODB=$(MEASURE_ODB) \
+		MEASURE_SDC=constraints/ddm_func.sdc $(OPENROAD) scripts/measure.tcl || exit 1; \
+	done
 
 # layout picture of the placed block for the README
 picture:

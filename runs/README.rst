@@ -87,3 +87,12 @@ Each row is a run that reached a stage and decided something. Slack is at the sl
      -
      - no GDS
      - 1,769,400
+   * - ``09-clock-tree-measurements.rst``
+     - ``75bda0d``
+     - clock tree
+     - -0.508 (sign-off constraints, one corner)
+     - -4.44
+     - -0.094 (fast corner)
+     -
+     -
+     - 1,946,724 at the clock tree
