@@ -96,3 +96,12 @@ Each row is a run that reached a stage and decided something. Slack is at the sl
      -
      -
      - 1,946,724 at the clock tree
+   * - ``10-detailed-routing-started.rst``
+     - ``75bda0d``
+     - detailed route, iteration 0
+     -
+     -
+     -
+     - 0 (global)
+     - 130,733 after iteration 0
+     -
