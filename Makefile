@@ -21,11 +21,12 @@ SYNTH_KEY := $(shell echo $(SETUP_KEY) $(call hash,design.json $(RTL_FILES) flow
 FLOORPLAN_KEY := $(shell echo $(SYNTH_KEY) $(call hash,flow/floorplan.tcl flow/pins.tcl flow/scan_replace.tcl flow/dft_config.tcl flow/macros.tcl flow/tracks.tcl flow/fastroute.tcl flow/pdn.tcl flow/tapcell.tcl) | sha256sum | cut -c1-16)
 PLACE_KEY := $(shell echo $(FLOORPLAN_KEY) $(call hash,flow/post_global_place.tcl flow/read_capture.tcl flow/place_ties.tcl flow/scan_stitch.tcl flow/place_post.tcl) | sha256sum | cut -c1-16)
 CTS_KEY := $(shell echo $(PLACE_KEY) $(call hash,flow/post_cts.tcl) | sha256sum | cut -c1-16)
-ROUTE_KEY := $(shell echo $(CTS_KEY) | sha256sum | cut -c1-16)
+GRT_KEY := $(shell echo $(CTS_KEY) $(call hash,flow/grt_layers.tcl) | sha256sum | cut -c1-16)
+ROUTE_KEY := $(shell echo $(GRT_KEY) | sha256sum | cut -c1-16)
 GDS_KEY := $(shell echo $(ROUTE_KEY) | sha256sum | cut -c1-16)
 STAGE := bash flow/stage.sh
 
-.PHONY: setup synth floorplan place cts route gds check-place check-floorplan check-withdrawn early ci clean \
+.PHONY: setup synth floorplan place cts grt route gds check-place check-floorplan check-withdrawn early ci clean \
 	bad-withdrawn bad-floorplan bad-place signoff-lock signoff-function signoff-mutants report-place picture measure
 
 -include tb/unit.mk
@@ -52,8 +53,12 @@ cts: place
 	@$(STAGE) cts $(CTS_KEY) $(FLOW) do-cts
 	scripts/check_withdrawn $(RESULTS)/4_cts.odb
 
-route: cts
-	@$(STAGE) route $(ROUTE_KEY) $(FLOW) do-route
+grt: cts
+	@PRE_GLOBAL_ROUTE_TCL=$(ROOT)/flow/grt_layers.tcl $(STAGE) grt $(GRT_KEY) $(FLOW) do-5_1_grt
+	scripts/check_withdrawn $(RESULTS)/5_1_grt.odb
+
+route: grt
+	@$(STAGE) route $(ROUTE_KEY) $(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	scripts/check_withdrawn $(RESULTS)/5_route.odb
 
 gds: route
