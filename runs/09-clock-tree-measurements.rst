@@ -57,3 +57,5 @@ The worst setup path runs from ``out_ready`` to the output register ``u_extract/
                      required 10.681, slack -0.508
 
 The flow's own report after the tree showed this path met (0.005 ns), because it repairs with both corners loaded in one session. Read one corner at a time, as sign-off does, it misses by 0.508 ns, and the fast corner has a hold miss of 0.094 ns. Both need an RTL change in the output stage (``out_ready`` driving only a few loads) or a fix by ECO, and neither is done.
+
+The two misses above came from the script, not the layout: it read the SDC before the parasitics, and the port budgets' reference register was chosen on unloaded clock arrivals. ``runs/11-port-budget-reference.rst`` has the corrected figures.

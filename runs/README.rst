@@ -90,9 +90,9 @@ Each row is a run that reached a stage and decided something. Slack is at the sl
    * - ``09-clock-tree-measurements.rst``
      - ``75bda0d``
      - clock tree
-     - -0.508 (sign-off constraints, one corner)
+     - -0.508 (reference register chosen before parasitics, see 11)
      - -4.44
-     - -0.094 (fast corner)
+     - -0.094 (fast corner, same cause)
      -
      -
      - 1,946,724 at the clock tree
@@ -105,3 +105,12 @@ Each row is a run that reached a stage and decided something. Slack is at the sl
      - 0 (global)
      - 130,733 after iteration 0
      -
+   * - ``11-port-budget-reference.rst``
+     - ``75bda0d``
+     - clock tree, measured again
+     - -0.003
+     -
+     - 0.031 (fast corner)
+     -
+     -
+     - 1,946,724 at the clock tree

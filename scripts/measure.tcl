@@ -11,12 +11,21 @@ read_liberty $platform/lib/$cells.lib
 foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist} {
     read_liberty $platform/lib/${macro}_$macros.lib
 }
+# load parasitics ahead of the constraints, because the port budgets take their reference register from the
+# clock arrivals that the SDC sees when it is read
+source $platform/setRC.tcl
+if {[info exists ::env(MEASURE_SPEF)] && $::env(MEASURE_SPEF) ne ""} {
+    read_spef $::env(MEASURE_SPEF)
+    set parasitics "extracted ([file tail $::env(MEASURE_SPEF)])"
+} else {
+    estimate_parasitics -placement
+    set parasitics "placement estimates"
+}
 set ::clock_tree_built 1
 read_sdc $::env(MEASURE_SDC)
 set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
-estimate_parasitics -placement
-puts "measure: $::env(MEASURE_ODB), $corner corner, placement parasitics"
+puts "measure: $::env(MEASURE_ODB), $corner corner, $parasitics"
+puts [format "measure: clk mean register arrival %.3f ns" [mean_clock_arrival clk]]
 
 # utilization of the core rows outside the macros
 set dbu [$block getDefUnits]
