@@ -23,13 +23,15 @@ PLACE_KEY := $(shell echo $(FLOORPLAN_KEY) $(call hash,flow/post_global_place.tc
 CTS_KEY := $(shell echo $(PLACE_KEY) $(call hash,flow/post_cts.tcl) | sha256sum | cut -c1-16)
 GRT_KEY := $(shell echo $(CTS_KEY) $(call hash,flow/grt_layers.tcl) | sha256sum | cut -c1-16)
 ROUTE_KEY := $(shell echo $(GRT_KEY) | sha256sum | cut -c1-16)
-GDS_KEY := $(shell echo $(ROUTE_KEY) | sha256sum | cut -c1-16)
+ECO_KEY := $(shell echo $(ROUTE_KEY) $(call hash,flow/eco.tcl flow/grt_layers.tcl constraints/*.sdc) | sha256sum | cut -c1-16)
+GDS_KEY := $(shell echo $(ECO_KEY) | sha256sum | cut -c1-16)
 STAGE := bash flow/stage.sh
 
-.PHONY: setup synth floorplan place cts grt route gds check-place check-floorplan check-withdrawn early ci clean \
-	bad-withdrawn bad-floorplan bad-place signoff-lock signoff-function signoff-mutants report-place picture measure
+.PHONY: setup synth floorplan place cts grt route eco gds check-place check-floorplan check-withdrawn early ci clean \
+	bad-withdrawn bad-floorplan bad-place bad-routing check-final signoff signoff-lock signoff-function signoff-mutants report-place picture measure
 
 -include tb/unit.mk
+include flow/views.mk
 
 setup:
 	@$(STAGE) setup $(SETUP_KEY) bash flow/platform.sh $(PLATFORM_DIR) $(WITHDRAWN)
@@ -61,9 +63,20 @@ route: grt
 	@$(STAGE) route $(ROUTE_KEY) $(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	scripts/check_withdrawn $(RESULTS)/5_route.odb
 
-gds: route
-	@$(STAGE) gds $(GDS_KEY) $(FLOW) do-finish
-	scripts/check_withdrawn $(RESULTS)/6_final.odb $(RESULTS)/6_final.def
+# timing ECO on the routed block, written as the filled database that the final report reads
+ECO := ECO_PLATFORM=$(PLATFORM_DIR) ECO_IN=$(RESULTS)/5_route.odb ECO_OUT=$(RESULTS)/6_1_fill.odb \
+	ECO_WORK=$(REPORTS)/eco ECO_SDC=constraints/ddm_func.sdc ECO_LAYERS=flow/grt_layers.tcl \
+	ECO_RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules ECO_SETUP_MARGIN=0.03 ECO_HOLD_MARGIN=0.03 \
+	ECO_DRT_ITERATIONS=64 ECO_FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2"
+
+eco: route
+	@$(STAGE) eco $(ECO_KEY) bash -c '$(ECO) openroad -no_init -no_splash -threads 8 -exit flow/eco.tcl && \
+		cp $(RESULTS)/5_route.sdc $(RESULTS)/6_1_fill.sdc'
+	scripts/check_withdrawn $(RESULTS)/6_1_fill.odb
+
+gds: eco
+	@$(STAGE) gds $(GDS_KEY) $(FLOW) do-6_final.sdc do-6_report do-gds
+	scripts/check_withdrawn $(RESULTS)/6_final.odb $(RESULTS)/6_final.def $(RESULTS)/6_final.v
 
 # post-place checks
 MODE_SDC := constraints/ddm_func.sdc constraints/ddm_shift.sdc
@@ -162,6 +175,32 @@ bad-xprop:
 		status=$$?; cat $(BAD_XPROP)/run.log; \
 		test $$status -ne 0 && grep -q 'unknown out_valid' $(BAD_XPROP)/run.log
 
+# checks on the final database: floorplan, scan and signal layers, and the withdrawn shape
+FINAL_ODB := $(RESULTS)/6_final.odb
+FINAL_DEF := $(RESULTS)/6_final.def
+
+check-final:
+	scripts/check_floorplan --floorplan $(RESULTS)/2_floorplan.odb --placed $(FINAL_ODB) --config flow/config.mk \
+		--routed-def $(FINAL_DEF)
+	scripts/check_withdrawn --platform $(PLATFORM_DIR) $(RESULTS)/6_final.v $(FINAL_DEF) $(FINAL_ODB)
+
+# a signal wire on TopMetal1 must fail the layer check
+bad-routing:
+	@mkdir -p $(BAD)
+	@printf 'VERSION 5.8 ;\nDESIGN ddm ;\nNETS 1 ;\n- stray ( PIN out_valid )\n  + ROUTED TopMetal1 ( 0 0 ) ( 1000 0 ) ;\nEND NETS\nEND DESIGN\n' > $(BAD)/routed.def
+	@scripts/check_floorplan --floorplan $(RESULTS)/2_floorplan.odb --placed $(PLACED_ODB) --config flow/config.mk \
+		--routed-def $(BAD)/routed.def > $(BAD)/routing.log 2>&1; status=$$?; cat $(BAD)/routing.log; \
+		test $$status -ne 0 && grep -q 'FAIL signal wires stay on Metal1 to Metal5' $(BAD)/routing.log
+
+# the whole flow to GDS, the hand-off views, the project's own checks and the sign-off command
+signoff: gds
+	$(MAKE) --no-print-directory views
+	$(MAKE) --no-print-directory check-final
+	$(MAKE) --no-print-directory scan-shift SCAN_ODB=$(FINAL_ODB)
+	$(MAKE) --no-print-directory xprop
+	$(MAKE) --no-print-directory measure MEASURE_ODB=$(FINAL_ODB) MEASURE_SPEF_DIR=$(BUILD)/views
+	signoff run signoff/ddm.toml --record
+
 # continuous integration: every step runs, and the last line counts them
 CI_STEPS := \
 	lock:signoff-lock \
@@ -179,7 +218,9 @@ CI_STEPS := \
 	bad-floorplan:bad-floorplan \
 	bad-place:bad-place \
 	bad-scan:bad-scan \
-	bad-xprop:bad-xprop
+	bad-xprop:bad-xprop \
+	bad-routing:bad-routing \
+	bad-views:bad-views
 
 signoff-lock:
 	signoff lock

@@ -1,0 +1,125 @@
+# Timing ECO on the routed block
+
+set platform $::env(ECO_PLATFORM)
+set work $::env(ECO_WORK)
+file mkdir $work
+read_db $::env(ECO_IN)
+set block [ord::get_db_block]
+
+# libraries, both corners
+define_corners slow fast
+read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist} {
+    read_liberty -corner slow $platform/lib/${macro}_slow_1p08V_125C.lib
+    read_liberty -corner fast $platform/lib/${macro}_fast_1p32V_m55C.lib
+}
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+source $platform/setRC.tcl
+
+# extract the routed wires
+proc extract {spef} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(ECO_RCX_RULES)
+    write_spef $spef
+    read_spef -corner slow $spef
+    read_spef -corner fast $spef
+}
+
+# Read the constraints after the parasitics, because the port budgets take their reference register from the
+# clock arrivals seen when the SDC is read.
+proc constrain {} {
+    set ::clock_tree_built 1
+    read_sdc $::env(ECO_SDC)
+    set_propagated_clock [all_clocks]
+}
+
+proc report {label} {
+    puts [format "eco: %s: setup %.3f ns (TNS %.3f, slow), hold %.3f ns (fast), hold %.3f ns (slow)" $label \
+        [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow] \
+        [sta::worst_slack -min -corner fast] [sta::worst_slack -min -corner slow]]
+}
+
+extract $work/before.spef
+constrain
+report before
+report_checks -path_delay max -corner slow -group_path_count 5 -format end > $work/before_setup.txt
+report_checks -path_delay min -corner fast -group_path_count 20 -format end > $work/before_hold.txt
+
+# snapshot of every net's pins and every cell's place
+proc snapshot {} {
+    set cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set cells [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
+    }
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} continue
+        set pins {}
+        foreach iterm [$net getITerms] { lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+        dict set nets [$net getName] [lsort $pins]
+    }
+    return [list $cells $nets]
+}
+
+set needs_eco [expr {[sta::worst_slack -max -corner slow] < $::env(ECO_SETUP_MARGIN) ||
+                     [sta::worst_slack -min -corner fast] < $::env(ECO_HOLD_MARGIN)}]
+if {!$needs_eco} {
+    puts "eco: timing met with margin, database copied unchanged"
+    write_db $::env(ECO_OUT)
+    exit 0
+}
+
+# open the rows and start an incremental route
+remove_fillers
+source $::env(ECO_LAYERS)
+global_route -start_incremental
+lassign [snapshot] cells_before nets_before
+
+# repair setup, then hold
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+detailed_placement
+check_placement
+
+# Drop the wires of every net whose pins changed or moved, so that the router joins them again.
+lassign [snapshot] cells_after nets_after
+set moved {}
+dict for {name place} $cells_after {
+    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $place} { lappend moved $name }
+}
+set touched {}
+foreach name $moved {
+    foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] 1 }
+    }
+}
+dict for {name pins} $nets_after {
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} { dict set touched $name 1 }
+}
+set destroyed 0
+foreach name [dict keys $touched] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
+    }
+}
+puts "eco: [llength $moved] cells new, moved or resized, [dict size $touched] nets touched, $destroyed wires removed"
+
+# route the touched nets
+global_route -end_incremental -congestion_report_file $work/congestion_eco.rpt
+detailed_route -output_drc $work/eco_drc.rpt -output_maze $work/maze.log -verbose 1 \
+    -droute_end_iter $::env(ECO_DRT_ITERATIONS)
+check_antennas -report_file $work/eco_antennas.log
+filler_placement $::env(ECO_FILL_CELLS)
+global_connect
+
+# judge the patched block on fresh extraction
+extract $work/after.spef
+constrain
+report after
+report_checks -path_delay max -corner slow -group_path_count 5 -format end > $work/after_setup.txt
+report_checks -path_delay min -corner fast -group_path_count 20 -format end > $work/after_hold.txt
+write_db $::env(ECO_OUT)
