@@ -18,21 +18,14 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 source $platform/setRC.tcl
 
 # extract the routed wires
+define_process_corner -ext_model_index 0 X
 proc extract {spef} {
-    define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(ECO_RCX_RULES)
     write_spef $spef
     read_spef -corner slow $spef
     read_spef -corner fast $spef
 }
 
-# Read the constraints after the parasitics, because the port budgets take their reference register from the
-# clock arrivals seen when the SDC is read.
-proc constrain {} {
-    set ::clock_tree_built 1
-    read_sdc $::env(ECO_SDC)
-    set_propagated_clock [all_clocks]
-}
 
 proc report {label} {
     puts [format "eco: %s: setup %.3f ns (TNS %.3f, slow), hold %.3f ns (fast), hold %.3f ns (slow)" $label \
@@ -40,8 +33,12 @@ proc report {label} {
         [sta::worst_slack -min -corner fast] [sta::worst_slack -min -corner slow]]
 }
 
+# Read the constraints after the parasitics, because the port budgets take their reference register from the
+# clock arrivals seen when the SDC is read.
 extract $work/before.spef
-constrain
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
 report before
 report_checks -path_delay max -corner slow -group_path_count 5 -format end > $work/before_setup.txt
 report_checks -path_delay min -corner fast -group_path_count 20 -format end > $work/before_hold.txt
@@ -116,9 +113,9 @@ check_antennas -report_file $work/eco_antennas.log
 filler_placement $::env(ECO_FILL_CELLS)
 global_connect
 
-# judge the patched block on fresh extraction
+# Judge the patched block on fresh extraction with the constraints as read. Reading the SDC again would fail,
+# because a port's input delay with a reference pin can't be replaced.
 extract $work/after.spef
-constrain
 report after
 report_checks -path_delay max -corner slow -group_path_count 5 -format end > $work/after_setup.txt
 report_checks -path_delay min -corner fast -group_path_count 20 -format end > $work/after_hold.txt
