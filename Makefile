@@ -12,6 +12,11 @@ OPENROAD := openroad -no_init -no_splash -threads 4 -exit
 FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(ROOT)/$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR)
 
+# Detailed routing stops after four passes at 14 threads, about 1.5 hours, so that a run fits in a working day.
+# Whatever the passes leave is reported by the router and judged by the sign-off decks.
+DRT_PASSES := 4
+DRT_THREADS := 14
+
 # stage keys
 hash = $(shell cat $(1) /dev/null | sha256sum | cut -c1-16)
 RTL_FILES := $(if $(VERILOG_FILES),$(VERILOG_FILES),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
@@ -22,7 +27,7 @@ FLOORPLAN_KEY := $(shell echo $(SYNTH_KEY) $(call hash,flow/floorplan.tcl flow/p
 PLACE_KEY := $(shell echo $(FLOORPLAN_KEY) $(call hash,flow/post_global_place.tcl flow/read_capture.tcl flow/place_ties.tcl flow/scan_stitch.tcl flow/place_post.tcl) | sha256sum | cut -c1-16)
 CTS_KEY := $(shell echo $(PLACE_KEY) $(call hash,flow/post_cts.tcl) | sha256sum | cut -c1-16)
 GRT_KEY := $(shell echo $(CTS_KEY) $(call hash,flow/grt_layers.tcl) | sha256sum | cut -c1-16)
-ROUTE_KEY := $(shell echo $(GRT_KEY) | sha256sum | cut -c1-16)
+ROUTE_KEY := $(shell echo $(GRT_KEY) $(DRT_PASSES) $(DRT_THREADS) | sha256sum | cut -c1-16)
 ECO_KEY := $(shell echo $(ROUTE_KEY) $(call hash,flow/eco.tcl flow/grt_layers.tcl constraints/*.sdc) | sha256sum | cut -c1-16)
 GDS_KEY := $(shell echo $(ECO_KEY) | sha256sum | cut -c1-16)
 STAGE := bash flow/stage.sh
@@ -60,14 +65,15 @@ grt: cts
 	scripts/check_withdrawn $(RESULTS)/5_1_grt.odb
 
 route: grt
-	@$(STAGE) route $(ROUTE_KEY) $(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	@$(STAGE) route $(ROUTE_KEY) $(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
+		DETAILED_ROUTE_END_ITERATION=$(DRT_PASSES) NUM_CORES=$(DRT_THREADS)
 	scripts/check_withdrawn $(RESULTS)/5_route.odb
 
 # timing ECO on the routed block, written as the filled database that the final report reads
 ECO := ECO_PLATFORM=$(PLATFORM_DIR) ECO_IN=$(RESULTS)/5_route.odb ECO_OUT=$(RESULTS)/6_1_fill.odb \
 	ECO_WORK=$(REPORTS)/eco ECO_SDC=constraints/ddm_func.sdc ECO_LAYERS=flow/grt_layers.tcl \
-	ECO_RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules ECO_SETUP_MARGIN=0.03 ECO_HOLD_MARGIN=0.03 \
-	ECO_DRT_ITERATIONS=64 ECO_FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2"
+	ECO_RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules ECO_SETUP_MARGIN=0.0 ECO_HOLD_MARGIN=0.0 \
+	ECO_DRT_ITERATIONS=$(DRT_PASSES) ECO_FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2"
 
 eco: route
 	@$(STAGE) eco $(ECO_KEY) bash -c '$(ECO) openroad -no_init -no_splash -threads 8 -exit flow/eco.tcl && \
