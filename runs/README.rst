@@ -114,3 +114,21 @@ Each row is a run that reached a stage and decided something. Slack is at the sl
      -
      -
      - 1,946,724 at the clock tree
+   * - ``12-routing-layer-adjustments.rst``
+     - ``6f55e53``
+     - global route trials, bounded detailed route
+     -
+     -
+     -
+     - 0 (0.2, 0.45); overflow (0.65)
+     - 90,229 after pass 2 (0.2)
+     -
+   * - ``13-rtl-freeze.rst``
+     - ``55d0b31`` (RTL)
+     - RTL freeze
+     - -0.003 (clock tree)
+     -
+     - 0.031 (clock tree)
+     -
+     -
+     -
