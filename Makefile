@@ -33,7 +33,7 @@ GDS_KEY := $(shell echo $(ECO_KEY) | sha256sum | cut -c1-16)
 STAGE := bash flow/stage.sh
 
 .PHONY: setup synth floorplan place cts grt route eco gds check-place check-floorplan check-withdrawn early ci clean \
-	bad-withdrawn bad-floorplan bad-place bad-routing check-final signoff signoff-lock signoff-function signoff-mutants report-place picture measure
+	bad-withdrawn bad-floorplan bad-place bad-routing check-final signoff signoff-lock signoff-function signoff-mutants report-place picture picture-routed measure
 
 -include tb/unit.mk
 include flow/views.mk
@@ -114,6 +114,12 @@ picture:
 	QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(PLACED_ODB) PICTURE_PNG=$(BUILD)/placed.png PICTURE_RESOLUTION=2.5 \
 		openroad -no_init -no_splash -exit scripts/layout_picture.tcl
 	magick $(BUILD)/placed.png -resize 50% -colors 32 doc/img/placed.png
+
+# layout picture of the routed block, with its signal and clock wires
+picture-routed:
+	QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(FINAL_ODB) PICTURE_PNG=$(BUILD)/routed.png PICTURE_RESOLUTION=2.5 PICTURE_NETS=1 \
+		openroad -no_init -no_splash -exit scripts/layout_picture.tcl
+	magick $(BUILD)/routed.png -resize 50% -colors 64 doc/img/routed.png
 
 check-floorplan:
 	scripts/check_floorplan --floorplan $(RESULTS)/2_floorplan.odb --placed $(PLACED_ODB) --config flow/config.mk
@@ -205,7 +211,7 @@ signoff: gds
 	$(MAKE) --no-print-directory scan-shift SCAN_ODB=$(FINAL_ODB)
 	$(MAKE) --no-print-directory xprop
 	$(MAKE) --no-print-directory measure MEASURE_ODB=$(FINAL_ODB) MEASURE_SPEF_DIR=$(BUILD)/views
-	signoff run signoff/ddm.toml --record
+	signoff run signoff/ddm.toml --record -j 12
 
 # continuous integration: every step runs, and the last line counts them
 CI_STEPS := \
