@@ -17,6 +17,10 @@ FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 DRT_PASSES := 4
 DRT_THREADS := 14
 
+# Timing repair after routing stays off while detailed routing leaves violations, since its incremental route would
+# have to clear them too. The ECO stage then extracts, reports and passes the database on unchanged.
+ECO_REPAIR := 0
+
 # stage keys
 hash = $(shell cat $(1) /dev/null | sha256sum | cut -c1-16)
 RTL_FILES := $(if $(VERILOG_FILES),$(VERILOG_FILES),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
@@ -28,7 +32,7 @@ PLACE_KEY := $(shell echo $(FLOORPLAN_KEY) $(call hash,flow/post_global_place.tc
 CTS_KEY := $(shell echo $(PLACE_KEY) $(call hash,flow/post_cts.tcl) | sha256sum | cut -c1-16)
 GRT_KEY := $(shell echo $(CTS_KEY) $(call hash,flow/grt_layers.tcl) | sha256sum | cut -c1-16)
 ROUTE_KEY := $(shell echo $(GRT_KEY) $(DRT_PASSES) $(DRT_THREADS) | sha256sum | cut -c1-16)
-ECO_KEY := $(shell echo $(ROUTE_KEY) $(call hash,flow/eco.tcl flow/grt_layers.tcl constraints/*.sdc) | sha256sum | cut -c1-16)
+ECO_KEY := $(shell echo $(ROUTE_KEY) $(call hash,flow/eco.tcl flow/grt_layers.tcl constraints/*.sdc) repair-$(ECO_REPAIR) | sha256sum | cut -c1-16)
 GDS_KEY := $(shell echo $(ECO_KEY) | sha256sum | cut -c1-16)
 STAGE := bash flow/stage.sh
 
@@ -73,7 +77,8 @@ route: grt
 ECO := ECO_PLATFORM=$(PLATFORM_DIR) ECO_IN=$(RESULTS)/5_route.odb ECO_OUT=$(RESULTS)/6_1_fill.odb \
 	ECO_WORK=$(REPORTS)/eco ECO_SDC=constraints/ddm_func.sdc ECO_LAYERS=flow/grt_layers.tcl \
 	ECO_RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules ECO_SETUP_MARGIN=0.0 ECO_HOLD_MARGIN=0.0 \
-	ECO_DRT_ITERATIONS=$(DRT_PASSES) ECO_FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2"
+	ECO_DRT_ITERATIONS=$(DRT_PASSES) ECO_FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" ECO_REPAIR=$(ECO_REPAIR) \
+	MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5
 
 eco: route
 	@$(STAGE) eco $(ECO_KEY) bash -c '$(ECO) openroad -no_init -no_splash -threads 8 -exit flow/eco.tcl && \

@@ -66,6 +66,11 @@ if {!$needs_eco} {
     write_db $::env(ECO_OUT)
     exit 0
 }
+if {!$::env(ECO_REPAIR)} {
+    puts "eco: timing misses are left for sign-off, because repair is off (ECO_REPAIR=0); database copied unchanged"
+    write_db $::env(ECO_OUT)
+    exit 0
+}
 
 # open the rows and start an incremental route
 remove_fillers
