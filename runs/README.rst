@@ -132,3 +132,12 @@ Each row is a run that reached a stage and decided something. Slack is at the sl
      -
      -
      -
+   * - ``14-routed-block-and-gds.rst``
+     - ``cc4f8d0``
+     - detailed route, ECO report, GDS
+     - -1.373 (extracted)
+     - -12.092
+     - -0.028 (fast, extracted)
+     - 0 (global)
+     - 17,176 router violations
+     - 3,232,803 (router's design area)
