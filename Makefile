@@ -81,7 +81,8 @@ ECO := ECO_PLATFORM=$(PLATFORM_DIR) ECO_IN=$(RESULTS)/5_route.odb ECO_OUT=$(RESU
 	MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5
 
 eco: route
-	@$(STAGE) eco $(ECO_KEY) bash -c '$(ECO) openroad -no_init -no_splash -threads 8 -exit flow/eco.tcl && \
+	@$(STAGE) eco $(ECO_KEY) bash -c '$(ECO) ECO_STEP=extract openroad -no_init -no_splash -threads 8 -exit flow/eco.tcl && \
+		$(ECO) ECO_STEP=repair openroad -no_init -no_splash -threads 8 -exit flow/eco.tcl && \
 		cp $(RESULTS)/5_route.sdc $(RESULTS)/6_1_fill.sdc'
 	scripts/check_withdrawn $(RESULTS)/6_1_fill.odb
 

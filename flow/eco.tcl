@@ -33,9 +33,19 @@ proc report {label} {
         [sta::worst_slack -min -corner fast] [sta::worst_slack -min -corner slow]]
 }
 
+# Extract in a session of its own that writes no database, because extraction drops the router's patches
+# (Min_Area) from the wires it reads.
+if {$::env(ECO_STEP) eq "extract"} {
+    extract_parasitics -ext_model_file $::env(ECO_RCX_RULES)
+    write_spef $work/before.spef
+    puts "eco: wrote $work/before.spef"
+    exit 0
+}
+read_spef -corner slow $work/before.spef
+read_spef -corner fast $work/before.spef
+
 # Read the constraints after the parasitics, because the port budgets take their reference register from the
 # clock arrivals seen when the SDC is read.
-extract $work/before.spef
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
@@ -118,10 +128,11 @@ check_antennas -report_file $work/eco_antennas.log
 filler_placement $::env(ECO_FILL_CELLS)
 global_connect
 
+write_db $::env(ECO_OUT)
+
 # Judge the patched block on fresh extraction with the constraints as read. Reading the SDC again would fail,
 # because a port's input delay with a reference pin can't be replaced.
 extract $work/after.spef
 report after
 report_checks -path_delay max -corner slow -group_path_count 5 -format end > $work/after_setup.txt
 report_checks -path_delay min -corner fast -group_path_count 20 -format end > $work/after_hold.txt
-write_db $::env(ECO_OUT)
