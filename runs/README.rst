@@ -141,3 +141,12 @@ Each row is a run that reached a stage and decided something. Slack is at the sl
      - 0 (global)
      - 17,176 router violations
      - 3,232,803 (router's design area)
+   * - ``15-full-signoff-on-routed-block.rst``
+     - ``cc4f8d0``
+     - full sign-off on the routed GDS
+     - -2.225 (sign-off)
+     - 
+     - -0.037 (fast, sign-off)
+     - 
+     - 895 Metal2 shorts, 151 LVS shorts
+     - 
