@@ -36,3 +36,11 @@ Own checks on the same database:
                   capture registers 2.089 to 2.603 ns (mean 2.373), utilization 59.4% (47.0% outside macros)
 
 The first ``make check-final`` failed on its own heuristic, which took every DEF entry that starts on Metal1 for a wire (116,316 pin-access vias); that bound was dropped in ``f3ba531``, and the layer bound stays.
+
+After ``287912d`` the ECO and GDS stages ran again on the same route, and ``signoff run --only routing`` judged the new database (``3c998df``): no Min_Area item is left and the note about missing patches is gone. The rest stands as the router left it:
+
+.. code-block:: text
+
+   OPEN  routing      4 of 14 items passed, 1011 s
+         Short Metal2 904, Metal3 115, Metal4 97, Metal5 45; Metal_Spacing Metal2 562, Metal3 33, Metal4 38, Metal5 2;
+         Cut_Spacing Via2 1; shorts 436 (traced nets)
