@@ -12,6 +12,12 @@ synth = "build/ddm/results/ihp-sg13g2/ddm/base/1_2_yosys.v"
 odb = "build/ddm/results/ihp-sg13g2/ddm/base/$stage.odb"
 gds = "build/ddm/results/ihp-sg13g2/ddm/base/6_final.gds"
 
+# Decks
+# Leave out the kit's extra DRC rules, as a release does at this size: on the 5.6 mm2 routed block they ran for over
+# 1.5 hours on their own (runs/15). The main rules run in full.
+[decks]
+extra_rules = false
+
 # Modes
 [[mode]]
 name = "func"
