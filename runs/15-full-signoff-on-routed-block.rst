@@ -44,3 +44,5 @@ After ``287912d`` the ECO and GDS stages ran again on the same route, and ``sign
    OPEN  routing      4 of 14 items passed, 1011 s
          Short Metal2 904, Metal3 115, Metal4 97, Metal5 45; Metal_Spacing Metal2 562, Metal3 33, Metal4 38, Metal5 2;
          Cut_Spacing Via2 1; shorts 436 (traced nets)
+
+The DRC check of this run, with the kit's extra rules, was still running after two hours when the session ended, so the run has no verdict line and wrote no ``runs/signoff.csv``. The next full run leaves the extra rules out (``2ed1f59``).
