@@ -8,6 +8,17 @@ create_clock -name pclk -period 40.0 [get_ports pclk]
 set_clock_uncertainty -setup 0.6 [get_clocks pclk]
 set_clock_uncertainty -hold 0.05 [get_clocks pclk]
 
+# Functional data pins between the two clocks
+# scan_en holds every scan flip-flop on its SCD input while the chains shift, so no D pin captures in this mode. The D
+# paths between pclk and clk are the design's clock-domain crossings, which the func mode bounds with set_max_delay;
+# here they keep their setup check within the shift period and drop only the hold check, which the two trees'
+# different latencies (pclk about 0.3 ns, clk about 1.2 ns at the fast corner) would otherwise fail on paths that
+# capture nothing. The scan paths between the clocks (SCD pins, through the lockup latch) keep both checks.
+set_false_path -hold -from [get_clocks pclk] \
+    -to [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "lib_pin_name == D"]
+set_false_path -hold -from [get_clocks clk] \
+    -to [get_pins -of_objects [all_registers -clock pclk -edge_triggered] -filter "lib_pin_name == D"]
+
 # test inputs
 # Hold scan enable and test mode high, because shift runs with every chain selected and the reset synchronizers bypassed.
 set_case_analysis 1 [get_ports {scan_en test_mode}]
