@@ -150,3 +150,12 @@ Each row is a run that reached a stage and decided something. Slack is at the sl
      - 
      - 895 Metal2 shorts, 151 LVS shorts
      - 
+   * - ``16-full-signoff-verdict.rst``
+     - ``d13079d`` (database of ``3c998df``)
+     - full sign-off run to its verdict
+     - -2.225 (sign-off)
+     - -66.79 (sign-off, setup/func/slow)
+     - -0.037 (fast, func); -1.259 (shift, slow)
+     - 0 (global)
+     - 904 Metal2 shorts; DRC M2.b 291; 153 LVS shorts
+     - 1,961,130 (``cell_area_um2``)
