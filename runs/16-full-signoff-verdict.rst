@@ -43,7 +43,13 @@ So the violations follow the resolver's wiring, not crowded cells: its bin table
 Shift-mode hold
 ---------------
 
-The 70 shift-mode hold misses are all D pins in the clk domain launched from pclk: the core-side synchronizers of the APB request levels and the qualified captures. The clk tree reaches its registers about 0.9 ns later than the pclk tree reaches the APB registers, and the shift mode times the two tester clocks as related. In shift mode ``scan_en`` selects SCD at every scan flip-flop, so no D pin captures. ``c135557`` drops only the hold check from pclk to clk D pins and from clk to pclk D pins in ``constraints/ddm_shift.sdc``, with its reason; the setup check stays as a bound, and the SCD paths between the clocks keep both checks. OpenSTA on the same database and the views' fast SPEF with the new SDC then gives a worst shift hold of -0.03 ns, on the SCD pins that the func mode also shows (not yet a sign-off run).
+The 70 shift-mode hold misses are all D pins in the clk domain launched from pclk: the core-side synchronizers of the APB request levels and the qualified captures. The clk tree reaches its registers about 0.9 ns later than the pclk tree reaches the APB registers, and the shift mode times the two tester clocks as related. In shift mode ``scan_en`` selects SCD at every scan flip-flop, so no D pin captures. ``c135557`` drops only the hold check from pclk to clk D pins and from clk to pclk D pins in ``constraints/ddm_shift.sdc``, with its reason; the setup check stays as a bound, and the SCD paths between the clocks keep both checks. OpenSTA on the same database and the views' fast SPEF with the new SDC then gives a worst shift hold of -0.03 ns, on the SCD pins that the func mode also shows. ``signoff run signoff/ddm.toml --only slack,exceptions,constrained,sdc`` at ``7b4a0b9`` on the same database (10 min 29 s) agrees:
+
+.. code-block:: text
+
+   PASS  constrained  19 of 19    PASS  exceptions  3 of 3    PASS  sdc  21 of 21
+   OPEN  slack        37 of 42    hold/shift/slow passes; hold/shift/fast -0.036929 ns (13 SCD pins), hold/shift/typ
+                                  -0.010096 ns (1), the same SCD paths as the func mode; setup/func/slow -2.2253 ns
 
 What followed
 -------------
