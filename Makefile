@@ -12,10 +12,12 @@ OPENROAD := openroad -no_init -no_splash -threads 4 -exit
 FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(ROOT)/$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR)
 
-# Detailed routing stops after four passes at 14 threads, about 1.5 hours, so that a run fits in a working day.
-# Whatever the passes leave is reported by the router and judged by the sign-off decks.
-DRT_PASSES := 4
+# Detailed routing stops after twelve passes at 14 threads, so that a run fits in a working day, followed by one round
+# of antenna repair (diodes with a margin are placed at global routing, flow/grt_antennas.tcl). Whatever the passes
+# leave is reported by the router and judged by the sign-off decks.
+DRT_PASSES := 12
 DRT_THREADS := 14
+DRT_ANTENNA_ROUNDS := 1
 
 # Timing repair after routing stays off while detailed routing leaves violations, since its incremental route would
 # have to clear them too. The ECO stage then extracts, reports and passes the database on unchanged.
@@ -30,9 +32,9 @@ SYNTH_KEY := $(shell echo $(SETUP_KEY) $(call hash,design.json $(RTL_FILES) flow
 FLOORPLAN_KEY := $(shell echo $(SYNTH_KEY) $(call hash,flow/floorplan.tcl flow/pins.tcl flow/scan_replace.tcl flow/dft_config.tcl flow/macros.tcl flow/tracks.tcl flow/fastroute.tcl flow/pdn.tcl flow/tapcell.tcl) | sha256sum | cut -c1-16)
 PLACE_KEY := $(shell echo $(FLOORPLAN_KEY) $(call hash,flow/post_global_place.tcl flow/read_capture.tcl flow/place_ties.tcl flow/scan_stitch.tcl flow/place_post.tcl) | sha256sum | cut -c1-16)
 CTS_KEY := $(shell echo $(PLACE_KEY) $(call hash,flow/post_cts.tcl) | sha256sum | cut -c1-16)
-GRT_KEY := $(shell echo $(CTS_KEY) $(call hash,flow/grt_layers.tcl) | sha256sum | cut -c1-16)
-ROUTE_KEY := $(shell echo $(GRT_KEY) $(DRT_PASSES) $(DRT_THREADS) | sha256sum | cut -c1-16)
-ECO_KEY := $(shell echo $(ROUTE_KEY) $(call hash,flow/eco.tcl flow/grt_layers.tcl constraints/*.sdc) repair-$(ECO_REPAIR) | sha256sum | cut -c1-16)
+GRT_KEY := $(shell echo $(CTS_KEY) $(call hash,flow/grt_layers.tcl flow/fastroute.tcl flow/grt_antennas.tcl) | sha256sum | cut -c1-16)
+ROUTE_KEY := $(shell echo $(GRT_KEY) $(DRT_PASSES) $(DRT_THREADS) $(DRT_ANTENNA_ROUNDS) | sha256sum | cut -c1-16)
+ECO_KEY := $(shell echo $(ROUTE_KEY) $(call hash,flow/eco.tcl flow/grt_layers.tcl flow/fastroute.tcl constraints/*.sdc) repair-$(ECO_REPAIR) | sha256sum | cut -c1-16)
 GDS_KEY := $(shell echo $(ECO_KEY) | sha256sum | cut -c1-16)
 STAGE := bash flow/stage.sh
 
@@ -65,12 +67,13 @@ cts: place
 	scripts/check_withdrawn $(RESULTS)/4_cts.odb
 
 grt: cts
-	@PRE_GLOBAL_ROUTE_TCL=$(ROOT)/flow/grt_layers.tcl $(STAGE) grt $(GRT_KEY) $(FLOW) do-5_1_grt
+	@PRE_GLOBAL_ROUTE_TCL=$(ROOT)/flow/grt_layers.tcl POST_GLOBAL_ROUTE_TCL=$(ROOT)/flow/grt_antennas.tcl \
+		$(STAGE) grt $(GRT_KEY) $(FLOW) do-5_1_grt
 	scripts/check_withdrawn $(RESULTS)/5_1_grt.odb
 
 route: grt
 	@$(STAGE) route $(ROUTE_KEY) $(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
-		DETAILED_ROUTE_END_ITERATION=$(DRT_PASSES) NUM_CORES=$(DRT_THREADS)
+		DETAILED_ROUTE_END_ITERATION=$(DRT_PASSES) NUM_CORES=$(DRT_THREADS) MAX_REPAIR_ANTENNAS_ITER_DRT=$(DRT_ANTENNA_ROUNDS)
 	scripts/check_withdrawn $(RESULTS)/5_route.odb
 
 # timing ECO on the routed block, written as the filled database that the final report reads

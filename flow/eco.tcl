@@ -88,7 +88,8 @@ source $::env(ECO_LAYERS)
 global_route -start_incremental
 lassign [snapshot] cells_before nets_before
 
-# repair setup, then hold
+# repair slew, capacitance and fanout, then setup, then hold
+repair_design -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 detailed_placement

@@ -1,9 +1,8 @@
-# Global routing layer adjustments, read before global routing
+# Global routing layer adjustments, read before global routing and by the ECO stage
 #
-# Keep the floorplan's flat 0.2 (flow/fastroute.tcl). Reserving more of Metal2 and Metal3 moves wires up to Metal4 and
-# Metal5, which were about 21% used, but 0.65 on Metal2 (less capacity than its demand at 0.2) left overflow after an
-# hour, and 0.45 on Metal2 with 0.4 on Metal3 took 26 extra iterations and then stalled again on the diodes of
-# antenna repair (runs/12).
+# Placement plans for a flat 0.3 (flow/fastroute.tcl, read at the floorplan), which spreads the resolver's cells for
+# its wiring. Global routing at 0.3 on that placement still left about 1,300 overflowed gcells in the resolver after 30
+# extra iterations, so global routing keeps the flat 0.2 that the router's tracks can take.
 foreach layer {Metal2 Metal3 Metal4 Metal5} {
     set_global_routing_layer_adjustment $layer 0.2
 }
