@@ -159,3 +159,12 @@ Each row is a run that reached a stage and decided something. Slack is at the sl
      - 0 (global)
      - 904 Metal2 shorts; DRC M2.b 291; 153 LVS shorts
      - 1,961,130 (``cell_area_um2``)
+   * - ``17-placement-for-routing-resolver.rst``
+     - ``364bcc8``
+     - global route trials, twelve detailed-routing passes
+     - -0.392 after global route (flow constraints)
+     -
+     - 165 hold buffers at global route
+     - 0 (0.2); overflow (0.3)
+     - 504 after pass 12, then 36,211 in the antenna round's first pass (running)
+     -
