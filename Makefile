@@ -13,11 +13,11 @@ FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(ROOT)/$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR)
 
 # Detailed routing stops after twelve passes at 14 threads, so that a run fits in a working day, followed by one round
-# of antenna repair (diodes with a margin are placed at global routing, flow/grt_antennas.tcl). Whatever the passes
-# leave is reported by the router and judged by the sign-off decks.
+# of antenna repair with eight passes of its own (flow/drt_antennas.tcl; diodes with a margin are placed at global
+# routing, flow/grt_antennas.tcl). Whatever the passes leave is reported by the router and judged by the sign-off decks.
 DRT_PASSES := 12
 DRT_THREADS := 14
-DRT_ANTENNA_ROUNDS := 1
+DRT_ANTENNA_PASSES := 8
 
 # Timing repair after routing: repair_design, then setup and hold repair on the flow's extraction, then an incremental
 # route. The margins stand for sign-off's extraction corners, about 11% of wire RC from the flow's nominal rules
@@ -36,13 +36,13 @@ FLOORPLAN_KEY := $(shell echo $(SYNTH_KEY) $(call hash,flow/floorplan.tcl flow/p
 PLACE_KEY := $(shell echo $(FLOORPLAN_KEY) $(call hash,flow/post_global_place.tcl flow/read_capture.tcl flow/place_ties.tcl flow/scan_stitch.tcl flow/place_post.tcl) | sha256sum | cut -c1-16)
 CTS_KEY := $(shell echo $(PLACE_KEY) $(call hash,flow/post_cts.tcl) | sha256sum | cut -c1-16)
 GRT_KEY := $(shell echo $(CTS_KEY) $(call hash,flow/grt_layers.tcl flow/fastroute.tcl flow/grt_antennas.tcl) | sha256sum | cut -c1-16)
-ROUTE_KEY := $(shell echo $(GRT_KEY) $(DRT_PASSES) $(DRT_THREADS) $(DRT_ANTENNA_ROUNDS) | sha256sum | cut -c1-16)
+ROUTE_KEY := $(shell echo $(GRT_KEY) $(DRT_PASSES) $(DRT_THREADS) $(DRT_ANTENNA_PASSES) $(call hash,flow/drt_antennas.tcl) | sha256sum | cut -c1-16)
 ECO_KEY := $(shell echo $(ROUTE_KEY) $(call hash,flow/eco.tcl flow/grt_layers.tcl flow/fastroute.tcl constraints/*.sdc) repair-$(ECO_REPAIR)-$(ECO_SETUP_MARGIN)-$(ECO_HOLD_MARGIN) | sha256sum | cut -c1-16)
 GDS_KEY := $(shell echo $(ECO_KEY) | sha256sum | cut -c1-16)
 STAGE := bash flow/stage.sh
 
 .PHONY: setup synth floorplan place cts grt route eco gds check-place check-floorplan check-withdrawn early ci clean \
-	bad-withdrawn bad-floorplan bad-place bad-routing check-final signoff signoff-lock signoff-function signoff-mutants report-place picture picture-routed measure
+	bad-withdrawn bad-floorplan bad-place bad-routing density bad-density check-final signoff signoff-lock signoff-function signoff-mutants report-place picture picture-routed measure
 
 -include tb/unit.mk
 include flow/views.mk
@@ -76,7 +76,8 @@ grt: cts
 
 route: grt
 	@$(STAGE) route $(ROUTE_KEY) $(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
-		DETAILED_ROUTE_END_ITERATION=$(DRT_PASSES) NUM_CORES=$(DRT_THREADS) MAX_REPAIR_ANTENNAS_ITER_DRT=$(DRT_ANTENNA_ROUNDS)
+		DETAILED_ROUTE_END_ITERATION=$(DRT_PASSES) NUM_CORES=$(DRT_THREADS) SKIP_ANTENNA_REPAIR_POST_DRT=1 \
+		POST_DETAIL_ROUTE_TCL=$(ROOT)/flow/drt_antennas.tcl DDM_ANTENNA_PASSES=$(DRT_ANTENNA_PASSES)
 	scripts/check_withdrawn $(RESULTS)/5_route.odb
 
 # timing ECO on the routed block, written as the filled database that the final report reads
@@ -106,6 +107,18 @@ check-place:
 		DDM_ODB=$(PLACED_ODB) DDM_SDC=$$sdc DDM_PLATFORM=$(PLATFORM_DIR) \
 			$(OPENROAD) flow/check_place.tcl || exit 1; \
 	done
+
+# cell density by 100 um square after placement, every square at most 70%
+DENSITY_ODB ?= $(PLACED_ODB)
+DENSITY_MAX ?= 0.70
+
+density:
+	DENSITY_ODB=$(DENSITY_ODB) DENSITY_SQUARE=100 DENSITY_MAX=$(DENSITY_MAX) $(OPENROAD) scripts/density_map.tcl
+
+bad-density:
+	@mkdir -p $(BAD)
+	@$(MAKE) --no-print-directory density DENSITY_MAX=0.30 > $(BAD)/density.log 2>&1; status=$$?; tail -n 3 $(BAD)/density.log; \
+		test $$status -ne 0 && grep -q 'density: FAIL .* squares above 30%' $(BAD)/density.log
 
 report-place:
 	DDM_ODB=$(PLACED_ODB) DDM_SDC=constraints/ddm_func.sdc DDM_PLATFORM=$(PLATFORM_DIR) \
@@ -234,6 +247,7 @@ CI_STEPS := \
 	xprop:xprop \
 	place:place \
 	check-place:check-place \
+	density:density \
 	scan-shift:scan-shift \
 	early:early \
 	check-floorplan:check-floorplan \
@@ -244,7 +258,8 @@ CI_STEPS := \
 	bad-scan:bad-scan \
 	bad-xprop:bad-xprop \
 	bad-routing:bad-routing \
-	bad-views:bad-views
+	bad-views:bad-views \
+	bad-density:bad-density
 
 signoff-lock:
 	signoff lock

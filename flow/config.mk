@@ -43,8 +43,8 @@ export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 8680
 
 # floorplan
-export DDM_UTILIZATION = 0.53
-export DDM_ASPECT = 2.0
+export DDM_CORE_WIDTH = 3304.32
+export DDM_CORE_HEIGHT = 1651.86
 export DDM_CHANNEL = 150
 export DDM_HALO = 10
 export DDM_EAST_STRIP = 160
@@ -65,7 +65,11 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
 # placement and scan
-export PLACE_DENSITY = 0.50
+# Routability-driven placement raises the target density to make up for the area it inflates when no filler
+# area is left to remove, and had reached 0.81 with the target at the utilization (runs/17), so the target stays
+# above the utilization and the raise is capped.
+export PLACE_DENSITY = 0.55
+export GLOBAL_PLACEMENT_ARGS = -routability_max_density 0.70
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export DDM_SCAN_CHAINS = 8
@@ -74,7 +78,9 @@ export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)place_post.tcl
 
 # clock tree
 export CTS_CLUSTER_SIZE = 8
-export CTS_CLUSTER_DIAMETER = 60
+# Leaf clusters of 40 um, because leaves of 60 um that the signal route lengthened reached 194 ps of clock slew at
+# typical (runs/16), above the 150 ps allowed.
+export CTS_CLUSTER_DIAMETER = 40
 export CTS_BUF_DISTANCE = 300
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)post_cts.tcl

@@ -46,14 +46,11 @@ foreach inst [$block getInsts] {
     }
 }
 
-# size a 2:1 core at the target utilization
-set utilization $::env(DDM_UTILIZATION)
-set aspect $::env(DDM_ASPECT)
-set core_area [expr {($cell_area + $scan_growth + $tie_growth + $macro_area) / $utilization}]
-set site_width 0.48
-set row_height 3.78
-set core_height [expr {$row_height * round(sqrt($core_area / $aspect) / $row_height)}]
-set core_width [expr {$site_width * round($core_area / $core_height / $site_width)}]
+# keep the outline fixed at RTL freeze, so that later cell growth raises the utilization
+# The outline is the 2:1 core at 53% of the frozen netlist (runs/13).
+set core_width $::env(DDM_CORE_WIDTH)
+set core_height $::env(DDM_CORE_HEIGHT)
+set utilization [expr {($cell_area + $scan_growth + $tie_growth + $macro_area) / ($core_width * $core_height)}]
 set margin $::env(CORE_MARGIN)
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
@@ -63,5 +60,5 @@ set ::env(CORE_AREA) [list $margin $margin [expr {$margin + $core_width}] [expr 
 
 puts [format "floorplan: standard cells %.0f um2, %d flip-flops add %.0f um2 as scan cells, tie cells add %.0f um2" \
     $cell_area $flops $scan_growth $tie_growth]
-puts [format "floorplan: macros %.0f um2, core %.2f x %.2f um at %.2f, die %.2f x %.2f um" \
+puts [format "floorplan: macros %.0f um2, core %.2f x %.2f um at %.3f, die %.2f x %.2f um" \
     $macro_area $core_width $core_height $utilization $die_width $die_height]

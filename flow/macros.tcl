@@ -64,15 +64,13 @@ set field_east [expr {[um [$core xMax]] - $east_strip}]
 set west_column [expr {$field_east - $field_width}]
 set east_column [expr {$west_column + $width + 2 * $halo}]
 
-# centre the field on the core, then lift it until the detection list and the APB logic fit below
+# put the field against the north edge, where the top row's backs face out and carry no pins,
+# and leave the room south of it to the detection list, extraction and the APB logic
 set list_gap [expr {2 * $halo + 20}]
 set apb_room $::env(DDM_APB_ROOM)
-set field_south [expr {([um [$core yMin]] + [um [$core yMax]] - $field_height) / 2}]
+set field_south [expr {[um [$core yMax]] - $field_height - $row}]
 set lowest [expr {[um [$core yMin]] + $apb_room + $list_height + $list_gap}]
 if {$field_south < $lowest} {
-    set field_south $lowest
-}
-if {$field_south + $field_height > [um [$core yMax]]} {
     utl::error FLW 912 "the spectra field ([format %.1f $field_height] um) and the detection list do not fit the core"
 }
 

@@ -13,8 +13,8 @@ proc bus {name width} {
     return $bits
 }
 
-# spread the pins of one edge evenly over the core's span, on the layer's tracks
-proc place_edge {edge layer names} {
+# spread the pins of one edge evenly over the core's span, or the part of it given, on the layer's tracks
+proc place_edge {edge layer names {span {}}} {
     set block [ord::get_db_block]
     set dbu [$block getDefUnits]
     set die [$block getDieArea]
@@ -29,6 +29,9 @@ proc place_edge {edge layer names} {
         set low [$core yMin]
         set high [$core yMax]
         set pitch [lindex [$grid getGridPatternY 0] 2]
+    }
+    if {$span ne {}} {
+        lassign $span low high
     }
     set count [llength $names]
     set step [expr {double($high - $low) / $count}]
@@ -64,8 +67,11 @@ place_edge east Metal3 [concat out_ready out_valid out_last $data_out]
 place_edge south Metal2 [concat psel penable pwrite [bus paddr 12] [bus pwdata 32] pclk presetn \
     [bus prdata 32] pready pslverr irq]
 
-# north: scan and test
-place_edge north Metal2 [concat scan_en test_mode [bus scan_in 8] [bus scan_out 8]]
+# north: scan and test, west of the spectra field, which stands against this edge
+set spectra_width [[[ord::get_db] findMaster $::env(DDM_SPECTRA_MACRO)] getWidth]
+set halo [expr {round($::env(DDM_HALO) * $dbu)}]
+set field_west [expr {[$core xMax] - round($::env(DDM_EAST_STRIP) * $dbu) - 2 * $spectra_width - 4 * $halo}]
+place_edge north Metal2 [concat scan_en test_mode [bus scan_in 8] [bus scan_out 8]] [list [$core xMin] $field_west]
 
 # stop on any port left unplaced
 foreach bterm [$block getBTerms] {
