@@ -12,11 +12,11 @@ OPENROAD := openroad -no_init -no_splash -threads 4 -exit
 FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(ROOT)/$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR)
 
-# Detailed routing stops after twelve passes at 14 threads, so that a run fits in a working day, followed by one round
+# Detailed routing stops after twelve passes at 10 threads, so that a run fits in a working day, followed by one round
 # of antenna repair with eight passes of its own (flow/drt_antennas.tcl; diodes with a margin are placed at global
 # routing, flow/grt_antennas.tcl). Whatever the passes leave is reported by the router and judged by the sign-off decks.
 DRT_PASSES := 12
-DRT_THREADS := 14
+DRT_THREADS := 10
 DRT_ANTENNA_PASSES := 8
 
 # Timing repair after routing: repair_design, then setup and hold repair on the flow's extraction, then an incremental
@@ -33,7 +33,7 @@ KIT_LIST := $(shell find $(FLOW_HOME)/platforms/ihp-sg13g2 $(PDK_ROOT)/ihp-sg13g
 SETUP_KEY := $(call hash,flow/platform.sh)-$(KIT_LIST)
 SYNTH_KEY := $(shell echo $(SETUP_KEY) $(call hash,design.json $(RTL_FILES) flow/config.mk flow/ddm_flow.sdc flow/unit_cells.tcl constraints/*.sdc) '$(MAKEOVERRIDES)' | sha256sum | cut -c1-16)
 FLOORPLAN_KEY := $(shell echo $(SYNTH_KEY) $(call hash,flow/floorplan.tcl flow/pins.tcl flow/scan_replace.tcl flow/dft_config.tcl flow/macros.tcl flow/tracks.tcl flow/fastroute.tcl flow/pdn.tcl flow/tapcell.tcl) | sha256sum | cut -c1-16)
-PLACE_KEY := $(shell echo $(FLOORPLAN_KEY) $(call hash,flow/post_global_place.tcl flow/read_capture.tcl flow/place_ties.tcl flow/scan_stitch.tcl flow/place_post.tcl) | sha256sum | cut -c1-16)
+PLACE_KEY := $(shell echo $(FLOORPLAN_KEY) $(call hash,flow/post_global_place.tcl flow/read_capture.tcl flow/macro_inputs.tcl flow/place_ties.tcl flow/scan_stitch.tcl flow/place_post.tcl) | sha256sum | cut -c1-16)
 CTS_KEY := $(shell echo $(PLACE_KEY) $(call hash,flow/post_cts.tcl) | sha256sum | cut -c1-16)
 GRT_KEY := $(shell echo $(CTS_KEY) $(call hash,flow/grt_layers.tcl flow/fastroute.tcl flow/grt_antennas.tcl) | sha256sum | cut -c1-16)
 ROUTE_KEY := $(shell echo $(GRT_KEY) $(DRT_PASSES) $(DRT_THREADS) $(DRT_ANTENNA_PASSES) $(call hash,flow/drt_antennas.tcl) | sha256sum | cut -c1-16)
