@@ -203,7 +203,7 @@ Each candidate updates the table and the kept set in its own cycle, and the next
 
 The edge that closes shift 127 copies the kept set into a holding set and clears both the kept set and the valid bits of the table, so the next gate's shift 0 finds them empty and can follow in the next cycle. The reads for shifts 0 and 1 of a gate are made before that edge and still see the previous gate, so they are discarded. A candidate at shift 0 takes all four of its bins, and shift 1 sees only what shift 0 writes.
 
-The bin table, the holding set and the selection order each have their own copies of the registers that drive them (the last-shift flag, the compare result and the candidate). These copies carry a keep attribute, because synthesis would otherwise merge them and put two wide fan-outs behind one register.
+The taps, each group of 32 bins of the table and each group of eight slots of the kept and holding sets have their own copies of the registers that drive them (the pass flag of the peak stage, the last-shift flag, the compare result and the candidate), so that the fan-out of each copy stays inside its group. All copies load in the same cycle from the same input. Each is a register of its own with a keep attribute, because synthesis would otherwise merge registers that have the same input.
 
 A two-cycle step selects from the holding set in score order. The first cycle finds the strongest entry of each group of eight, and the second moves the strongest group winner into the descriptor register and clears it in the holding set. Gate done is raised in cycle 136 with the target count, also for a gate without targets, and descriptor i is written in cycle 138 + 2i. Equal scores leave lower shift first.
 

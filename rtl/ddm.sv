@@ -158,6 +158,8 @@ module ddm #(
 
   logic        cand_strobe;
   logic        cand_pass;
+  logic [3:0]  cand_pass_table;
+  logic [3:0]  cand_pass_kept;
   logic        cand_first;
   logic        cand_last;
   logic [6:0]  cand_shift;
@@ -232,24 +234,26 @@ module ddm #(
 
   // Peak
   ddm_peak u_peak (
-    .clk           (clk),
-    .rst_n         (core_rst_n),
-    .sum_valid     (sum_valid),
-    .gate_sum      (gate_sum),
-    .cfg_load      (score_load),
-    .cfg_threshold (cfg_threshold),
-    .score_valid   (score_valid),
-    .score_first   (score_first),
-    .score_last    (score_last),
-    .score_shift   (score_shift),
-    .score         (score),
-    .cand_strobe   (cand_strobe),
-    .cand_pass     (cand_pass),
-    .cand_first    (cand_first),
-    .cand_last     (cand_last),
-    .cand_shift    (cand_shift),
-    .cand_score    (cand_score),
-    .cand_noise    (cand_noise)
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .sum_valid       (sum_valid),
+    .gate_sum        (gate_sum),
+    .cfg_load        (score_load),
+    .cfg_threshold   (cfg_threshold),
+    .score_valid     (score_valid),
+    .score_first     (score_first),
+    .score_last      (score_last),
+    .score_shift     (score_shift),
+    .score           (score),
+    .cand_strobe     (cand_strobe),
+    .cand_pass       (cand_pass),
+    .cand_pass_table (cand_pass_table),
+    .cand_pass_kept  (cand_pass_kept),
+    .cand_first      (cand_first),
+    .cand_last       (cand_last),
+    .cand_shift      (cand_shift),
+    .cand_score      (cand_score),
+    .cand_noise      (cand_noise)
   );
 
   // Resolver
@@ -260,27 +264,29 @@ module ddm #(
   logic [17:0] desc_score;
 
   ddm_resolver u_resolver (
-    .clk         (clk),
-    .rst_n       (core_rst_n),
-    .cfg_load    (resolve_load),
-    .cfg_tx_off  (cfg_tx_off),
-    .score_first (score_first),
-    .score_last  (score_last),
-    .score_shift (score_shift),
-    .score       (score),
-    .cand_strobe (cand_strobe),
-    .cand_pass   (cand_pass),
-    .cand_first  (cand_first),
-    .cand_last   (cand_last),
-    .cand_shift  (cand_shift),
-    .cand_score  (cand_score),
-    .gate_done   (gate_done),
-    .gate_count  (gate_count),
-    .desc_valid  (desc_valid),
-    .desc_index  (desc_index),
-    .desc_last   (desc_last),
-    .desc_shift  (desc_shift),
-    .desc_score  (desc_score)
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .cfg_load        (resolve_load),
+    .cfg_tx_off      (cfg_tx_off),
+    .score_first     (score_first),
+    .score_last      (score_last),
+    .score_shift     (score_shift),
+    .score           (score),
+    .cand_strobe     (cand_strobe),
+    .cand_pass       (cand_pass),
+    .cand_pass_table (cand_pass_table),
+    .cand_pass_kept  (cand_pass_kept),
+    .cand_first      (cand_first),
+    .cand_last       (cand_last),
+    .cand_shift      (cand_shift),
+    .cand_score      (cand_score),
+    .gate_done       (gate_done),
+    .gate_count      (gate_count),
+    .desc_valid      (desc_valid),
+    .desc_index      (desc_index),
+    .desc_last       (desc_last),
+    .desc_shift      (desc_shift),
+    .desc_score      (desc_score)
   );
 
   // Spectra buffer

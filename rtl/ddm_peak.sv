@@ -17,6 +17,8 @@ module ddm_peak (
   input  logic signed [17:0] score,
   output logic               cand_strobe,
   output logic               cand_pass,
+  output logic [3:0]         cand_pass_table,
+  output logic [3:0]         cand_pass_kept,
   output logic               cand_first,
   output logic               cand_last,
   output logic [6:0]         cand_shift,
@@ -36,9 +38,12 @@ module ddm_peak (
   logic [21:0] product;
   /* verilator lint_on UNUSEDSIGNAL */
 
+  localparam int Groups = 4;
+
   logic [13:0] gate_noise;
   logic [17:0] gate_threshold;
   logic        above;
+  logic        pass;
 
   // Capture the scale and noise of the gate just summed
   always_ff @(posedge clk or negedge rst_n) begin
@@ -87,17 +92,49 @@ module ddm_peak (
   // Compare signed score against unsigned threshold
   assign above = signed'({score[17], score}) > signed'({1'b0, gate_threshold});
 
+  assign pass = score_valid && above;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cand_strobe <= 1'b0;
-      cand_pass <= 1'b0;
       cand_first <= 1'b0;
       cand_last <= 1'b0;
     end else begin
       cand_strobe <= score_valid;
-      cand_pass <= score_valid && above;
       cand_first <= score_valid && score_first;
       cand_last <= score_valid && score_last;
+    end
+  end
+
+  // Register the pass flag for the resolver's taps and a copy for each group of its bin
+  // table and kept set. Each copy drives only its own group. Synthesis merges registers
+  // with the same input, so each copy has a kept block of its own.
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cand_pass <= 1'b0;
+    end else begin
+      cand_pass <= pass;
+    end
+  end
+
+  for (genvar g = 0; g < Groups; g++) begin : g_pass
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        cand_pass_table[g] <= 1'b0;
+      end else begin
+        cand_pass_table[g] <= pass;
+      end
+    end
+
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        cand_pass_kept[g] <= 1'b0;
+      end else begin
+        cand_pass_kept[g] <= pass;
+      end
     end
   end
 

@@ -14,6 +14,8 @@ module ddm_resolver (
 
   input  logic               cand_strobe,
   input  logic               cand_pass,
+  input  logic [3:0]         cand_pass_table,
+  input  logic [3:0]         cand_pass_kept,
   input  logic               cand_first,
   input  logic               cand_last,
   input  logic [6:0]         cand_shift,
@@ -30,6 +32,8 @@ module ddm_resolver (
 );
 
   localparam int Bins = 128;
+  localparam int TableGroups = 4;
+  localparam int TableGroupSize = 32;
   localparam int Taps = 4;
   localparam int Slots = 32;
   localparam int Rows = 8;
@@ -45,18 +49,22 @@ module ddm_resolver (
   assign gate_start = cand_strobe & cand_first;
   assign gate_end = cand_strobe & cand_last;
 
-  // Register two copies of the last flag, one to clear the bin table and the kept set
-  // and one to load the holding set. Each copy drives hundreds of flip-flops, so the
-  // keep attribute stops synthesis from merging them.
-  logic gate_clear;
-  logic hold_load;
+  // Register copies of the last flag to clear the count, each group of the bin table and
+  // each group of the kept set, and to load the holding set's step and each of its groups.
+  // Each copy drives only its own group. Synthesis merges registers with the same input,
+  // even bits of one kept block, so each copy has a kept block of its own.
+  logic                   count_clear;
+  logic [TableGroups-1:0] table_clear;
+  logic [Groups-1:0]      kept_clear;
+  logic                   hold_load;
+  logic [Groups-1:0]      hold_group_load;
 
   (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      gate_clear <= 1'b0;
+      count_clear <= 1'b0;
     end else begin
-      gate_clear <= score_last;
+      count_clear <= score_last;
     end
   end
 
@@ -66,6 +74,37 @@ module ddm_resolver (
       hold_load <= 1'b0;
     end else begin
       hold_load <= score_last;
+    end
+  end
+
+  for (genvar q = 0; q < TableGroups; q++) begin : g_table_clear
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        table_clear[q] <= 1'b0;
+      end else begin
+        table_clear[q] <= score_last;
+      end
+    end
+  end
+
+  for (genvar g = 0; g < Groups; g++) begin : g_kept_clear
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        kept_clear[g] <= 1'b0;
+      end else begin
+        kept_clear[g] <= score_last;
+      end
+    end
+
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        hold_group_load[g] <= 1'b0;
+      end else begin
+        hold_group_load[g] <= score_last;
+      end
     end
   end
 
@@ -154,11 +193,17 @@ module ddm_resolver (
   assign take = claim & {Taps{cand_pass}};
   assign enter = claim_all & cand_pass;
 
-  // Keep separate copies of the compare and the candidate for the table write, so that
-  // its fan-out stays off the kept set
-  logic [Taps-1:0] write_claim;
-  score_t          write_score;
-  logic [6:0]      write_shift;
+  // Keep a copy of the compare and the candidate for each group of the kept set
+  logic [Groups-1:0][Taps-1:0] kept_claim;
+  logic [Groups-1:0]           kept_claim_all;
+  score_t [Groups-1:0]         kept_cand_score;
+  logic [Groups-1:0][6:0]      kept_cand_shift;
+
+  // Keep a copy of the compare and the candidate for each group of the bin table, each
+  // qualified by its own copy of the pass flag from the peak stage
+  logic [TableGroups-1:0][Taps-1:0] table_claim;
+  score_t [TableGroups-1:0]         table_score;
+  logic [TableGroups-1:0][6:0]      table_shift;
 
   // Bin table
   logic [Bins-1:0]      bin_valid;
@@ -172,9 +217,10 @@ module ddm_resolver (
     for (int b = 0; b < Bins; b++) begin
       bin_write[b] = 1'b0;
       for (int t = 0; t < Taps; t++) begin
-        bin_write[b] = bin_write[b] | (write_claim[t] & write_row[t][b / Columns] & write_column[t][b % Columns]);
+        bin_write[b] = bin_write[b]
+                     | (table_claim[b / TableGroupSize][t] & write_row[t][b / Columns] & write_column[t][b % Columns]);
       end
-      bin_write[b] = bin_write[b] & cand_pass;
+      bin_write[b] = bin_write[b] & cand_pass_table[b / TableGroupSize];
     end
   end
 
@@ -182,18 +228,23 @@ module ddm_resolver (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bin_valid <= '0;
-    end else if (gate_clear) begin
-      bin_valid <= '0;
     end else begin
-      bin_valid <= bin_valid | bin_write;
+      for (int q = 0; q < TableGroups; q++) begin
+        if (table_clear[q]) begin
+          bin_valid[q * TableGroupSize +: TableGroupSize] <= '0;
+        end else begin
+          bin_valid[q * TableGroupSize +: TableGroupSize] <= bin_valid[q * TableGroupSize +: TableGroupSize]
+                                                           | bin_write[q * TableGroupSize +: TableGroupSize];
+        end
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < Bins; b++) begin
       if (bin_write[b]) begin
-        bin_score[b] <= write_score;
-        bin_owner[b] <= write_shift;
+        bin_score[b] <= table_score[b / TableGroupSize];
+        bin_owner[b] <= table_shift[b / TableGroupSize];
       end
     end
   end
@@ -260,6 +311,9 @@ module ddm_resolver (
     end
   end
 
+  // Register the compare for the taps, for each table group and for each kept group,
+  // each copy in a kept block of its own
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       claim <= '0;
@@ -270,19 +324,45 @@ module ddm_resolver (
     end
   end
 
-  (* keep *)
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      write_claim <= '0;
-    end else begin
-      write_claim <= claim_next;
+  for (genvar q = 0; q < TableGroups; q++) begin : g_table_claim
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        table_claim[q] <= '0;
+      end else begin
+        table_claim[q] <= claim_next;
+      end
     end
   end
 
-  (* keep *)
-  always_ff @(posedge clk) begin
-    write_score <= score;
-    write_shift <= score_shift;
+  for (genvar g = 0; g < Groups; g++) begin : g_kept_claim
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        kept_claim[g] <= '0;
+        kept_claim_all[g] <= 1'b0;
+      end else begin
+        kept_claim[g] <= claim_next;
+        kept_claim_all[g] <= &claim_next;
+      end
+    end
+  end
+
+  // Register the candidate for each table group and each kept group, as the peak stage does
+  for (genvar q = 0; q < TableGroups; q++) begin : g_table_candidate
+    (* keep *)
+    always_ff @(posedge clk) begin
+      table_score[q] <= score;
+      table_shift[q] <= score_shift;
+    end
+  end
+
+  for (genvar g = 0; g < Groups; g++) begin : g_kept_candidate
+    (* keep *)
+    always_ff @(posedge clk) begin
+      kept_cand_score[g] <= score;
+      kept_cand_shift[g] <= score_shift;
+    end
   end
 
   // Kept set
@@ -291,16 +371,36 @@ module ddm_resolver (
   score_t [Slots-1:0]    kept_score;
   logic [5:0]            kept_count;
 
+  // Form the taken taps, the entry and the forwarded taps of each kept group from its
+  // own copies
+  logic [Groups-1:0][Taps-1:0] kept_take;
+  logic [Groups-1:0]           kept_enter;
+  logic [Groups-1:0][Taps-1:0] kept_forward;
+
+  always_comb begin
+    for (int g = 0; g < Groups; g++) begin
+      kept_take[g] = kept_claim[g] & {Taps{cand_pass_kept[g]}};
+      kept_enter[g] = kept_claim_all[g] & cand_pass_kept[g];
+      for (int a = 0; a < Taps; a++) begin
+        kept_forward[g][a] = |(adjacent_one[a] & kept_take[g]);
+      end
+    end
+  end
+
   // Evict the kept owners of the taken bins, whose slots are found one cycle ahead
   logic [Taps-1:0][Slots-1:0] owned;
   logic [Taps-1:0]            held;
   logic [Slots-1:0]           evict;
 
   always_comb begin
-    evict = '0;
     for (int t = 0; t < Taps; t++) begin
       held[t] = |owned[t];
-      evict = evict | (owned[t] & {Slots{take[t]}});
+    end
+    for (int j = 0; j < Slots; j++) begin
+      evict[j] = 1'b0;
+      for (int t = 0; t < Taps; t++) begin
+        evict[j] = evict[j] | (owned[t][j] & kept_take[j / GroupSize][t]);
+      end
     end
   end
 
@@ -331,14 +431,19 @@ module ddm_resolver (
     return result;
   endfunction
 
-  logic [Slots-1:0] vacant;
-  logic             full;
-  logic [Slots-1:0] slot;
-  logic [Slots-1:0] fill;
+  logic [Slots-1:0]  vacant;
+  logic [Groups-1:0] full;
+  logic [Slots-1:0]  slot;
+  logic [Slots-1:0]  fill;
 
   // A full set covers every bin, so the owner of tap 0 is always evicted and its slot is reused.
-  assign slot = full ? owned[0] : vacant;
-  assign fill = slot & {Slots{enter}};
+  // Each kept group has its own copy of the full flag.
+  always_comb begin
+    for (int j = 0; j < Slots; j++) begin
+      slot[j] = full[j / GroupSize] ? owned[0][j] : vacant[j];
+      fill[j] = slot[j] & kept_enter[j / GroupSize];
+    end
+  end
 
   logic [Slots-1:0]      kept_valid_next;
   logic [Slots-1:0][6:0] kept_shift_next;
@@ -347,25 +452,29 @@ module ddm_resolver (
   always_comb begin
     kept_valid_next = (kept_valid & ~evict) | fill;
     for (int j = 0; j < Slots; j++) begin
-      kept_shift_next[j] = fill[j] ? cand_shift : kept_shift[j];
-      kept_score_next[j] = fill[j] ? cand_score : kept_score[j];
+      kept_shift_next[j] = fill[j] ? kept_cand_shift[j / GroupSize] : kept_shift[j];
+      kept_score_next[j] = fill[j] ? kept_cand_score[j / GroupSize] : kept_score[j];
     end
   end
 
   // Find the slots of the next shift's bin owners. An owner forwarded from this shift
   // holds the slot that this shift fills, if it enters. An owner read from the table
   // has a lower shift and must still be kept after this shift's evictions.
-  logic [Taps-1:0]            next_valid;
-  logic [Taps-1:0][Slots-1:0] owned_next;
+  logic [Groups-1:0][Taps-1:0] next_valid;
+  logic [Taps-1:0][Slots-1:0]  owned_next;
 
   always_comb begin
+    for (int g = 0; g < Groups; g++) begin
+      for (int t = 0; t < Taps; t++) begin
+        next_valid[g][t] = ~score_first & (kept_forward[g][t] | ahead_valid[t]);
+      end
+    end
     for (int t = 0; t < Taps; t++) begin
-      next_valid[t] = ~score_first & (forward_one[t] | ahead_valid[t]);
       for (int j = 0; j < Slots; j++) begin
-        if (forward_one[t]) begin
-          owned_next[t][j] = next_valid[t] & fill[j];
+        if (kept_forward[j / GroupSize][t]) begin
+          owned_next[t][j] = next_valid[j / GroupSize][t] & fill[j];
         end else begin
-          owned_next[t][j] = next_valid[t] & kept_valid[j] & ~evict[j] & (kept_shift[j] == ahead_owner[t]);
+          owned_next[t][j] = next_valid[j / GroupSize][t] & kept_valid[j] & ~evict[j] & (kept_shift[j] == ahead_owner[t]);
         end
       end
     end
@@ -380,19 +489,21 @@ module ddm_resolver (
   end
 
   // Compare the candidate with every kept entry for the selection order, using a copy
-  // of the score that drives nothing else.
+  // of the score for each kept group that drives nothing else.
   // Kept entries all have lower shifts, so a tie goes to the kept entry.
-  score_t           order_score;
-  logic [Slots-1:0] outranks;
+  score_t [Groups-1:0] order_score;
+  logic [Slots-1:0]    outranks;
 
-  (* keep *)
-  always_ff @(posedge clk) begin
-    order_score <= score;
+  for (genvar g = 0; g < Groups; g++) begin : g_order_score
+    (* keep *)
+    always_ff @(posedge clk) begin
+      order_score[g] <= score;
+    end
   end
 
   always_comb begin
     for (int j = 0; j < Slots; j++) begin
-      outranks[j] = order_score > kept_score[j];
+      outranks[j] = order_score[j / GroupSize] > kept_score[j];
     end
   end
 
@@ -434,23 +545,49 @@ module ddm_resolver (
     end
   end
 
-  // Clear the kept set with shift 127
+  // Clear the kept set with shift 127, group by group
+  localparam logic [Slots-1:0] FirstSlot = Slots'(1);
+
+  logic [Slots-1:0] vacant_next;
+
+  assign vacant_next = lowest_free(kept_valid_next);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      kept_count <= '0;
+    end else if (count_clear) begin
+      kept_count <= '0;
+    end else begin
+      kept_count <= kept_count_next;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       kept_valid <= '0;
-      kept_count <= '0;
-      vacant <= Slots'(1);
-      full <= 1'b0;
-    end else if (gate_clear) begin
-      kept_valid <= '0;
-      kept_count <= '0;
-      vacant <= Slots'(1);
-      full <= 1'b0;
+      vacant <= FirstSlot;
     end else begin
-      kept_valid <= kept_valid_next;
-      kept_count <= kept_count_next;
-      vacant <= lowest_free(kept_valid_next);
-      full <= &kept_valid_next;
+      for (int g = 0; g < Groups; g++) begin
+        if (kept_clear[g]) begin
+          kept_valid[g * GroupSize +: GroupSize] <= '0;
+          vacant[g * GroupSize +: GroupSize] <= FirstSlot[g * GroupSize +: GroupSize];
+        end else begin
+          kept_valid[g * GroupSize +: GroupSize] <= kept_valid_next[g * GroupSize +: GroupSize];
+          vacant[g * GroupSize +: GroupSize] <= vacant_next[g * GroupSize +: GroupSize];
+        end
+      end
+    end
+  end
+
+  // Register the full flag for each kept group. The keep attribute holds the copies apart.
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      full <= '0;
+    end else begin
+      for (int g = 0; g < Groups; g++) begin
+        full[g] <= ~kept_clear[g] & (&kept_valid_next);
+      end
     end
   end
 
@@ -479,6 +616,7 @@ module ddm_resolver (
     .fill       (fill),
     .outranks   (outranks),
     .load       (hold_load),
+    .group_load (hold_group_load),
     .load_count (top_count),
     .load_valid (kept_valid_next),
     .load_shift (kept_shift_next),

@@ -8,6 +8,7 @@ module ddm_resolver_select (
   input  logic [31:0]       outranks,
 
   input  logic              load,
+  input  logic [3:0]        group_load,
   input  logic [3:0]        load_count,
   input  logic [31:0]       load_valid,
   input  logic [31:0][6:0]  load_shift,
@@ -78,8 +79,10 @@ module ddm_resolver_select (
 
   always_ff @(posedge clk) begin
     kept_order <= kept_order_next;
-    if (load) begin
-      hold_order <= kept_order_next;
+    for (int g = 0; g < Groups; g++) begin
+      if (group_load[g]) begin
+        hold_order[g] <= kept_order_next[g];
+      end
     end
   end
 
@@ -167,21 +170,28 @@ module ddm_resolver_select (
     end
   end
 
-  // Load the holding set, clear each picked entry
+  // Load the holding set group by group, clear each picked entry
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hold_valid <= '0;
-    end else if (load) begin
-      hold_valid <= load_valid;
-    end else if (pick_now) begin
-      hold_valid <= hold_valid & ~best_mask;
+    end else begin
+      for (int g = 0; g < Groups; g++) begin
+        if (group_load[g]) begin
+          hold_valid[g * GroupSize +: GroupSize] <= load_valid[g * GroupSize +: GroupSize];
+        end else if (pick_now) begin
+          hold_valid[g * GroupSize +: GroupSize] <= hold_valid[g * GroupSize +: GroupSize]
+                                                  & ~best_mask[g * GroupSize +: GroupSize];
+        end
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (load) begin
-      hold_shift <= load_shift;
-      hold_score <= load_score;
+    for (int g = 0; g < Groups; g++) begin
+      if (group_load[g]) begin
+        hold_shift[g * GroupSize +: GroupSize] <= load_shift[g * GroupSize +: GroupSize];
+        hold_score[g * GroupSize +: GroupSize] <= load_score[g * GroupSize +: GroupSize];
+      end
     end
   end
 
