@@ -45,6 +45,7 @@ STAGE := bash flow/stage.sh
 	bad-withdrawn bad-floorplan bad-place bad-routing check-final signoff signoff-lock signoff-function signoff-mutants report-place picture picture-routed measure
 
 -include tb/unit.mk
+include tb/bench.mk
 include flow/views.mk
 
 setup:
@@ -231,6 +232,7 @@ CI_STEPS := \
 	function:signoff-function \
 	mutants:signoff-mutants \
 	unit:unit \
+	read-port:read-port \
 	xprop:xprop \
 	place:place \
 	check-place:check-place \
@@ -244,7 +246,8 @@ CI_STEPS := \
 	bad-scan:bad-scan \
 	bad-xprop:bad-xprop \
 	bad-routing:bad-routing \
-	bad-views:bad-views
+	bad-views:bad-views \
+	bad-bench:bad-bench
 
 signoff-lock:
 	signoff lock

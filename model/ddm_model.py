@@ -447,7 +447,7 @@ class Ddm:
         resolver_write = any(kind == "descriptor" for kind, _ in self.schedule.get(cycle, []))
 
         # Extraction
-        read = self.extract(cycle, write, retire, resolver_write, w_start)
+        read, fetched = self.extract(cycle, write, retire, resolver_write, w_start)
 
         # Spectra buffer trace and write
         self.buffer_trace.append((write, read))
@@ -455,7 +455,6 @@ class Ddm:
             self.buffer[(write[0], write[1])] = write[2]
 
         # Host list read arbitration
-        fetched = read is not None and read[0] == "descriptor"
         self.host_list(cycle, resolver_write or fetched)
 
         # Gate done and descriptor writes
@@ -599,7 +598,7 @@ class Ddm:
                 if retire:
                     self.retire(cycle, entry["count"], entry["gate"])
                     self.current = (x + 1) & 0xFFFF
-                    return None
+                    return None, False
                 self.active = True
                 self.entry = entry
                 self.count = entry["count"]
@@ -609,9 +608,9 @@ class Ddm:
                 if self.count == 0:
                     self.active = False
                     self.current = (x + 1) & 0xFFFF
-                return None
+                return None, False
             assert not retire, "retirement of a gate without a table entry"
-            return None
+            return None, False
 
         # Retire a lagging gate
         if retire:
@@ -669,13 +668,12 @@ class Ddm:
             self.descriptor = self.ring[sequence % RING_ENTRIES]
             self.descriptor_state = "PENDING"
             self.fetch += 1
-            read = ("descriptor", sequence)
 
         if finished:
             self.active = False
             self.current = (x + 1) & 0xFFFF
             self.event(cycle, "finish", x)
-        return read
+        return read, fetch
 
     def retire(self, cycle, dropped, gate):
         self.retired = (self.retired + dropped) & 0xFFFF

@@ -7,7 +7,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
-from ddm_model import (APB_RESET, COMMIT, CORE_REGISTERS, IRQ_STATUS, LONG_DELAYS, READ,
+from ddm_model import (APB_RESET, BINS, COMMIT, CORE_REGISTERS, IRQ_STATUS, LONG_DELAYS, READ,
                        READ_IGNORE, SHORT_DELAYS, WRITE, simulate)
 import cases
 
@@ -16,7 +16,9 @@ CASES = ROOT / "tests" / "cases"
 
 FLAG_EXACT = 1
 FLAG_WORKLOAD = 2
+FLAG_GATES = 4
 QUIET = 64
+READ_CASES = ("workload", "backpressure", "stall")
 
 
 def stim_line(line):
@@ -48,6 +50,72 @@ def apb_line(op, result):
 def expect_line(transfer):
     cycle, last, data = transfer
     return "%041x" % (cycle << 132 | last << 128 | data)
+
+
+def read_lines(model):
+    """Read port of the spectra buffer, one line for each cycle with a request or a returned word."""
+    ports = {}
+    for cycle, entry in enumerate(model.buffer_trace):
+        read = entry[1] if entry else None
+        if read is None:
+            continue
+        _, slot, position, grant, word = read
+        port = ports.setdefault(cycle, {"valid": 0, "grant": 0, "slot": 0, "bin": 0, "data_valid": 0, "data": 0})
+        port.update(valid=1, grant=int(grant), slot=slot, bin=position)
+
+        # Return the word two cycles after the grant unless a core reset clears the capture
+        if grant and not model.reset_at(cycle + 1) and not model.reset_at(cycle + 2):
+            assert word is not None, "read of an unwritten buffer word in cycle %d" % cycle
+            port = ports.setdefault(cycle + 2, {"valid": 0, "grant": 0, "slot": 0, "bin": 0, "data_valid": 0,
+                                                "data": 0})
+            port.update(data_valid=1, data=word)
+    lines = []
+    for cycle in sorted(ports):
+        port = ports[cycle]
+        value = (cycle << 144 | port["valid"] << 142 | port["grant"] << 141 | port["data_valid"] << 140
+                 | port["slot"] << 136 | port["bin"] << 128 | port["data"])
+        lines.append("%044x" % value)
+    return lines
+
+
+def stimulus_gates(stim):
+    """Gate ends as the testbench finds them, counting frames from the first in_sof after reset."""
+    ends = []
+    age = 0
+    frame = -1
+    gate = 0
+    position = 0
+    started = False
+    for cycle, line in enumerate(stim):
+        if not line.rst_n:
+            age = 0
+            frame = -1
+            started = False
+            continue
+        age = min(age + 1, 3)
+        if age < 3 or not line.in_valid:
+            continue
+        if line.in_sof:
+            frame = (frame + 1) % 65536
+            gate = 0
+            position = 0
+            started = True
+        if not started:
+            continue
+        if position == BINS - 1:
+            ends.append((frame, gate, cycle))
+            gate = (gate + 1) % 1024
+            position = 0
+        else:
+            position += 1
+    return ends
+
+
+def gates_follow_stimulus(case, model):
+    """True when the stimulus alone names every gate, once, with the model's last-beat cycle."""
+    ends = stimulus_gates(case.stim)
+    unique = len({(frame, gate) for frame, gate, _ in ends}) == len(ends)
+    return unique and ends == [(gate.frame, gate.number, gate.last_cycle) for gate in model.gates]
 
 
 def apb_results(case, model):
@@ -153,13 +221,21 @@ def figures(model):
 def write_case(case, model):
     folder = CASES / case.name
     folder.mkdir(parents=True, exist_ok=True)
-    flags = (FLAG_EXACT if case.exact else 0) | (FLAG_WORKLOAD if case.workload else 0)
+    gates = gates_follow_stimulus(case, model)
+    if case.workload and not gates:
+        raise RuntimeError("%s: the gates of the model differ from those the stimulus gives" % case.name)
+    flags = ((FLAG_EXACT if case.exact else 0) | (FLAG_WORKLOAD if case.workload else 0)
+             | (FLAG_GATES if gates else 0))
     stim = [stim_line(line) for line in case.stim]
     apb = [apb_line(op, result) for op, result in zip(case.ops, model.ops)]
     expect = [expect_line(transfer) for transfer in model.transfers]
     meta = ["%08x" % value for value in (len(stim), len(apb), len(expect), flags)]
-    for name, lines in (("meta", meta), ("stim", stim), ("apb", apb), ("expect", expect)):
+    files = [("meta", meta), ("stim", stim), ("apb", apb), ("expect", expect)]
+    if case.name in READ_CASES:
+        files.append(("reads", read_lines(model)))
+    for name, lines in files:
         (folder / (name + ".hex")).write_text("\n".join(lines) + "\n")
+    return flags
 
 
 def spectra_buffer_lines(models):
@@ -216,10 +292,12 @@ def main():
         for check in case.checks:
             check(model)
         check_latency_independence(case, model)
-        write_case(case, model)
+        flags = write_case(case, model)
         models[case.name] = model
         line = "case %-14s %6d cycles %5d words %3d gates" % (
             case.name, case.now, len(model.transfers), len(model.gates))
+        if flags & FLAG_GATES:
+            line += "  gates from the stimulus"
         if case.workload:
             numbers = figures(model)
             line += "  gate_cycles %.2f targets_per_gate %.2f latency_cycles %d" % (

@@ -371,6 +371,15 @@ def reads_retry_after_a_conflict():
 
 
 @test
+def trace_holds_every_bin_read():
+    case, model = one_target_case("trace", 5, count=8, gates=10)
+    granted = [entry[1] for entry in model.buffer_trace if entry and entry[1] and entry[1][3]]
+    assert len(granted) == 4 * len(model.records)
+    words = [word for record in model.records for word in record.words[1:]]
+    assert [read[4] for read in granted] == words
+
+
+@test
 def retirement_after_fifteen_gates():
     case, model = one_target_case("retire", 6, count=3, gates=24, ready=(400, 3200))
     assert model.retired_records
