@@ -65,7 +65,8 @@
       "+test=commit",
       "+test=host",
       "+test=stall",
-      "+test=random"
+      "+test=random",
+      "+test=snapshot"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1,8 +1,10 @@
 # Bench cases for ddm
 
+from dataclasses import replace
+
 from ddm_model import (BINS, COMMIT, CORE_STATUS, CTRL, FRAME_COUNT, FRAME_NUMBER, FRAME_START,
                        GATE_INDEX, GUARD_OFFSET, ID, IRQ_ENABLE, IRQ_STATUS, LIST_HI, LIST_LO,
-                       LIST_SEQ, RETIRED_COUNT, STRAY_COUNT, THRESHOLD, TX_OFFSET, WRITE_SEQ,
+                       LIST_SEQ, READ_SET, RETIRED_COUNT, STRAY_COUNT, THRESHOLD, TX_OFFSET, WRITE_SEQ,
                        Config, covered_bins, resolve_per_bin, score_gate)
 from scenes import (Case, class_levels, cluster_levels, exact_spectrum, noise_word, quiet_scene,
                     random_scene, target_levels, target_scene)
@@ -721,4 +723,43 @@ def random_case():
     return case
 
 
-ALL = [workload, backpressure, core_reset, apb_reset, frames, resolver, commit, host, stall, random_case]
+# Cycles from the start of a CORE_STATUS read to the in_sof beat that loads a disabling commit
+SNAPSHOT_LEADS = (6, 7, 8)
+
+
+def snapshot():
+    case = Case("snapshot", 1111, "CORE_STATUS reads across the in_sof beat that loads a disabling commit "
+                "with the pipeline empty, each checked against the values the register passes through")
+    on = Config(enable=1, mag_shift=1, threshold=64, tx_off=(0, 25, 58, 97), guard_off=(12, 0, 0, 0))
+    off = replace(on, enable=0)
+    case.power_up()
+    start = FIRST_ACCESS
+    reads = []
+    for lead in SNAPSHOT_LEADS:
+        # Enable for one gate and let it leave extraction
+        sof = max(case.configure(start, on), case.now)
+        case.until(sof)
+        frame(case, on, [3])
+
+        # Disable with the pipeline empty, with the read in flight at the load
+        sof = case.configure(case.now + 200, off)
+        op = case.apb(sof - lead, CORE_STATUS, kind=READ_SET, note="core status %d cycles before the load" % lead)
+        reads.append((op, sof))
+        case.until(sof)
+        case.beat(noise_word(case.rng, 40), sof=1)
+        case.idle(200)
+        start = case.now
+
+    def check(model):
+        loads = [cycle for cycle, name, value in model.events if name == "load" and value == 0]
+        empty = {cycle for cycle, name, _ in model.events if name == "commit_done"}
+        for (op, sof), load in zip(reads, loads):
+            if load != sof + 1 or load + 1 not in empty:
+                raise RuntimeError("snapshot: the disabling commit at in_sof %d is not acknowledged at once" % sof)
+    case.checks.append(check)
+    expect_read(case, case.read(case.now, STRAY_COUNT, note="strays"), len(SNAPSHOT_LEADS))
+    case.finish(100)
+    return case
+
+
+ALL = [workload, backpressure, core_reset, apb_reset, frames, resolver, commit, host, stall, random_case, snapshot]

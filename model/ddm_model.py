@@ -77,6 +77,7 @@ WRITE = 0
 READ = 1
 READ_IGNORE = 2
 APB_RESET = 3
+READ_SET = 4
 
 
 # Arithmetic of the scoring path

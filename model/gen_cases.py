@@ -8,7 +8,7 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from ddm_model import (APB_RESET, COMMIT, CORE_REGISTERS, IRQ_STATUS, LONG_DELAYS, READ,
-                       READ_IGNORE, SHORT_DELAYS, WRITE, simulate)
+                       READ_IGNORE, READ_SET, SHORT_DELAYS, WRITE, simulate)
 import cases
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -18,6 +18,11 @@ FLAG_EXACT = 1
 FLAG_WORKLOAD = 2
 QUIET = 64
 
+# A transfer starts within one pclk period of its start cycle, and a core read takes between the
+# short and the long core access.
+START_SPREAD = 3
+SET_LIMIT = 32
+
 
 def stim_line(line):
     value = (line.rst_n << 131 | line.in_valid << 130 | line.in_sof << 129
@@ -25,11 +30,13 @@ def stim_line(line):
     return "%033x" % value
 
 
-def apb_line(op, result):
+def apb_line(op, result, allowed=None):
     if op.kind == APB_RESET:
         data, error = op.data, 0
     elif op.kind == WRITE:
         data, error = op.data, result.result_error
+    elif op.kind == READ_SET:
+        data, error = sum(1 << value for value in allowed), result.result_error
     else:
         data, error = result.result_data, result.result_error
     kind = op.kind
@@ -52,7 +59,36 @@ def expect_line(transfer):
 
 def apb_results(case, model):
     return [(op.kind, op.address, result.result_data, result.result_error)
-            for op, result in zip(case.ops, model.ops) if op.exact and op.kind != APB_RESET]
+            for op, result in zip(case.ops, model.ops) if op.exact and op.kind not in (APB_RESET, READ_SET)]
+
+
+def status_sets(case, model):
+    """Values that each set read may return, by operation index."""
+    sets = {}
+    for index, (op, result) in enumerate(zip(case.ops, model.ops)):
+        if op.kind != READ_SET:
+            continue
+        if op.address not in CORE_REGISTERS:
+            raise RuntimeError("%s: %s is a set read of a register without a snapshot" % (case.name, op.note))
+        if result.effective != op.start:
+            raise RuntimeError("%s: %s starts at %d behind another operation, not at %d"
+                               % (case.name, op.note, result.effective, op.start))
+        # Demand that every value held up to the latest end is also held between the latest start
+        # and the earliest end, so that any transfer passes through all of them
+        slot = CORE_REGISTERS.index(op.address)
+        trace = [values[slot] for values in model.status_trace]
+        outer = set(trace[op.start:op.start + START_SPREAD + LONG_DELAYS["core_access"] + 1])
+        inner = set(trace[op.start + START_SPREAD:op.start + SHORT_DELAYS["core_access"] + 1])
+        if outer != inner:
+            raise RuntimeError("%s: %s at %d may see %s, but every transfer passes only %s"
+                               % (case.name, op.note, op.start, sorted(outer), sorted(inner)))
+        if max(outer) >= SET_LIMIT:
+            raise RuntimeError("%s: %s may read %#x, beyond the set's %d values"
+                               % (case.name, op.note, max(outer), SET_LIMIT))
+        if result.result_error:
+            raise RuntimeError("%s: %s ends with pslverr" % (case.name, op.note))
+        sets[index] = sorted(outer)
+    return sets
 
 
 def check_latency_independence(case, model):
@@ -71,6 +107,8 @@ def check_latency_independence(case, model):
             if a != b:
                 raise RuntimeError("%s: APB result %d depends on crossing latency: %s against %s"
                                    % (case.name, index, a, b))
+        if status_sets(case, other) != status_sets(case, model):
+            raise RuntimeError("%s: the values of a set-checked read depend on crossing latency" % case.name)
 
 
 def check_plan(case, model):
@@ -155,7 +193,8 @@ def write_case(case, model):
     folder.mkdir(parents=True, exist_ok=True)
     flags = (FLAG_EXACT if case.exact else 0) | (FLAG_WORKLOAD if case.workload else 0)
     stim = [stim_line(line) for line in case.stim]
-    apb = [apb_line(op, result) for op, result in zip(case.ops, model.ops)]
+    sets = status_sets(case, model)
+    apb = [apb_line(op, result, sets.get(index)) for index, (op, result) in enumerate(zip(case.ops, model.ops))]
     expect = [expect_line(transfer) for transfer in model.transfers]
     meta = ["%08x" % value for value in (len(stim), len(apb), len(expect), flags)]
     for name, lines in (("meta", meta), ("stim", stim), ("apb", apb), ("expect", expect)):
