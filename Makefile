@@ -244,7 +244,10 @@ CI_STEPS := \
 	bad-scan:bad-scan \
 	bad-xprop:bad-xprop \
 	bad-routing:bad-routing \
-	bad-views:bad-views
+	bad-views:bad-views \
+	bad-unit-gate-info:bad-unit-gate-info \
+	bad-unit-input:bad-unit-input \
+	bad-snapshot:bad-snapshot
 
 signoff-lock:
 	signoff lock
