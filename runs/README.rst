@@ -168,3 +168,12 @@ Each row is a run that reached a stage and decided something. Slack is at the sl
      - 0 (0.2); overflow (0.3)
      - 504 after pass 12, then 36,211 in the antenna round's first pass (running)
      -
+   * - ``18-mutant-tests.rst``
+     - ``a5aa776``
+     - bench, mutants
+     -
+     -
+     -
+     -
+     -
+     -
