@@ -262,7 +262,10 @@ CI_STEPS := \
 	bad-routing:bad-routing \
 	bad-views:bad-views \
 	bad-density:bad-density \
-	bad-bench:bad-bench
+	bad-bench:bad-bench \
+	bad-unit-gate-info:bad-unit-gate-info \
+	bad-unit-input:bad-unit-input \
+	bad-snapshot:bad-snapshot
 
 signoff-lock:
 	signoff lock
