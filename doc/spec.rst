@@ -460,3 +460,5 @@ Sizing
 ======
 
 The sizing parameter is ``GUARD_TAPS``, from 1 to 4, planned at 2. Each guard tap adds one 128-way 14-bit select with its pipeline, about 2,200 cells in the unit synthesis of the matcher (11,547, 13,759, 16,085 and 18,151 cells for one to four taps). ``GUARD_TAPS`` takes the value whose total cell count lies nearest 31,000, and throughput does not depend on the choice. The first synthesis of the whole block gives 77,910 logic cells with one guard tap, above 31,000 for every value, so ``GUARD_TAPS`` is 1. The exact resolver takes 36,803 of them. The counts per unit are recorded in ``runs/``.
+
+The planned size of the block is therefore about 78,000 logic cells at one guard tap, because of the exact resolver. Synthesis of the RTL with the resolver's per-group candidate copies (``make synth`` at ``f792ebb``) gives 78,518 logic cells, which are the 94,731 cells less 16,179 buffers and 34 tie cells, and 37,391 of them are in the resolver. The outline stays the one fixed at RTL freeze, a core of 3,304.32 x 1,651.86 um in a die of 3,339.32 x 1,686.86 um, so this netlist fills the core to 53.4%.
