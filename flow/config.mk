@@ -67,9 +67,10 @@ export MAX_ROUTING_LAYER = Metal5
 # placement and scan
 # Routability-driven placement raises the target density to make up for the area it inflates when no filler
 # area is left to remove, and had reached 0.81 with the target at the utilization (runs/17), so the target stays
-# above the utilization and the raise is capped.
+# above the utilization and the raise is capped. Global placement stops at 5% overflow instead of 10%, because
+# the overflow left at 10% gathered at the west edge in 100 um squares of up to 74%.
 export PLACE_DENSITY = 0.55
-export GLOBAL_PLACEMENT_ARGS = -routability_max_density 0.70
+export GLOBAL_PLACEMENT_ARGS = -routability_max_density 0.70 -overflow 0.05
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export DDM_SCAN_CHAINS = 8

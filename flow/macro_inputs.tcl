@@ -2,7 +2,8 @@
 
 # Move each cell that drives only one macro input next to that pin, so that the wire to the macro is short.
 # Left to the placer, drivers stood up to 0.6 mm from the detection list and gave 0.646 ns of slew at its
-# A_DIN pins (runs/16). Detailed placement legalizes them outside the macros' keep-outs.
+# A_DIN pins (runs/16). Detailed placement legalizes them outside the macros' keep-outs. Tie cells are left
+# to flow/place_ties.tcl.
 set block [ord::get_db_block]
 set moved 0
 foreach macro [$block getInsts] {
@@ -22,6 +23,7 @@ foreach macro [$block getInsts] {
         if {$loads != 1 || [llength $drivers] != 1 || [llength [$net getBTerms]] > 0} continue
         set driver [[lindex $drivers 0] getInst]
         if {[[$driver getMaster] isBlock] || [$driver isFixed]} continue
+        if {[string match sg13g2_tie* [[$driver getMaster] getName]]} continue
         set outputs 0
         foreach iterm [$driver getITerms] {
             if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
