@@ -117,7 +117,7 @@ MEASURE_ODB := $(RESULTS)/4_cts.odb
 measure:
 	@for corner in slow fast; do \
 		MEASURE_CORNER=$$corner MEASURE_PLATFORM=$(PLATFORM_DIR) MEASURE_ODB=$(MEASURE_ODB) \
-		MEASURE_SPEF=$(if $(MEASURE_SPEF_DIR),$(MEASURE_SPEF_DIR)/ddm_$$corner.spef) \
+		MEASURE_SPEF=$(if $(MEASURE_SPEF_DIR),$(MEASURE_SPEF_DIR)/ddm.spef) \
 		MEASURE_SDC=constraints/ddm_func.sdc $(OPENROAD) scripts/measure.tcl || exit 1; \
 	done
 

@@ -15,7 +15,7 @@ proc wrote {path} {
 set start [clock seconds]
 
 # check the settings and inputs
-foreach name {VIEWS_ODB VIEWS_GDS VIEWS_DIR VIEWS_CONSTRAINTS} {
+foreach name {VIEWS_ODB VIEWS_GDS VIEWS_DIR} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         fail "$name is not set"
     }
@@ -23,15 +23,13 @@ foreach name {VIEWS_ODB VIEWS_GDS VIEWS_DIR VIEWS_CONSTRAINTS} {
 set odb [file normalize $::env(VIEWS_ODB)]
 set gds [file normalize $::env(VIEWS_GDS)]
 set dir [file normalize $::env(VIEWS_DIR)]
-set constraints [file normalize $::env(VIEWS_CONSTRAINTS)]
-set modes {ddm_func.sdc ddm_shift.sdc}
-foreach file [concat [list $odb $gds] [lmap mode $modes {file join $constraints $mode}]] {
+foreach file [list $odb $gds] {
     if {![file readable $file]} {
         fail "$file is missing"
     }
 }
 file mkdir $dir
-foreach view {ddm.lef ddm.v ddm_pg.v ddm.gds ddm_func.sdc ddm_shift.sdc ddm_ports.sdc} {
+foreach view {ddm.lef ddm.v ddm_pg.v ddm.gds} {
     file delete -force $dir/$view
 }
 
@@ -48,10 +46,11 @@ write_abstract_lef -bloat_occupied_layers $dir/ddm.lef
 wrote $dir/ddm.lef
 
 # list the physical-only masters
+# The antenna diodes stay in both netlists, because their pins load the routed nets and the SPEF names them.
 set physical {}
 foreach lib [[ord::get_db] getLibs] {
     foreach master [$lib getMasters] {
-        foreach pattern {COVER* RING PAD_SPACER CORE_FEEDTHROUGH CORE_SPACER CORE_ANTENNACELL CORE_WELLTAP ENDCAP*} {
+        foreach pattern {COVER* RING PAD_SPACER CORE_FEEDTHROUGH CORE_SPACER CORE_WELLTAP ENDCAP*} {
             if {[string match $pattern [$master getType]]} {
                 lappend physical [$master getName]
                 break
@@ -60,12 +59,16 @@ foreach lib [[ord::get_db] getLibs] {
     }
 }
 set left_out 0
+set diodes 0
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] in $physical} {
+    set master [$inst getMaster]
+    if {[$master getName] in $physical} {
         incr left_out
+    } elseif {[$master getType] eq "CORE_ANTENNACELL"} {
+        incr diodes
     }
 }
-puts "views: $left_out physical-only instances ([join $physical {, }]) left out of the netlists"
+puts "views: $left_out physical-only instances ([join $physical {, }]) left out of the netlists, $diodes antenna diodes kept"
 
 # write the netlists without them
 write_verilog -remove_cells $physical $dir/ddm.v
@@ -93,28 +96,5 @@ if {$header ne "00060002"} {
     fail "$gds is no GDSII stream (starts with $header)"
 }
 wrote $dir/ddm.gds
-
-# copy the mode constraints and the files they source from their own folder
-set copies $modes
-foreach mode $modes {
-    set handle [open [file join $constraints $mode]]
-    set text [read $handle]
-    close $handle
-    foreach {- name} [regexp -all -inline -line {^\s*source\s+\[file join \[file dirname \[info script\]\] (\S+)\]} $text] {
-        if {$name ni $copies} {
-            lappend copies $name
-        }
-    }
-    foreach {- path} [regexp -all -inline -line {^\s*source\s+(/\S+)} $text] {
-        puts "views: note $mode sources $path, which is not copied"
-    }
-}
-foreach name $copies {
-    if {![file readable [file join $constraints $name]]} {
-        fail "[file join $constraints $name] is missing"
-    }
-    file copy [file join $constraints $name] $dir/$name
-    wrote $dir/$name
-}
 
 puts "views: block views done in [expr {[clock seconds] - $start}] s"

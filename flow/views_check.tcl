@@ -17,14 +17,20 @@ set dir [file normalize $::env(VIEWS_DIR)]
 set corners $::env(VIEWS_CORNERS)
 set start [clock seconds]
 
-# every view present and not empty
-set views {ddm.lef ddm.v ddm_pg.v ddm.gds ddm_func.sdc ddm_shift.sdc ddm_ports.sdc}
+# every view present and not empty, and nothing else
+# The kit's extraction rules have one process corner, so one SPEF goes with every Liberty corner.
+set views {ddm.gds ddm.lef ddm.v ddm_pg.v ddm.spef ddm_func.sdc ddm_shift.sdc}
 foreach corner $corners {
-    lappend views ddm_$corner.spef ddm_$corner.lib
+    lappend views ddm_$corner.lib
 }
 foreach view $views {
     if {![file exists $dir/$view] || [file size $dir/$view] == 0} {
         fail "$dir/$view is missing or empty"
+    }
+}
+foreach file [glob -nocomplain -types f -directory $dir *] {
+    if {[file tail $file] ni $views} {
+        fail "$dir holds [file tail $file], which is no hand-off view"
     }
 }
 puts "views: [llength $views] views listed for corners [join $corners {, }]"
@@ -96,6 +102,87 @@ foreach name [dict keys $ports] {
     }
 }
 puts "views: ddm.lef [expr {$width / 1000.0}] by [expr {$height / 1000.0}] um, [llength $pins] pins, signal shapes on the edges: [join [lmap {side count} $edges {string cat "$side $count"}] {, }]"
+
+# abstract layers: obstructions on the routing layers, supply pins on TopMetal2
+set blocked {}
+foreach box [$master getObstructions] {
+    set layer [[$box getTechLayer] getName]
+    if {[$box xMin] <= 0 && [$box yMin] <= 0 && [$box xMax] >= $width && [$box yMax] >= $height && $layer ni $blocked} {
+        lappend blocked $layer
+    }
+}
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    if {$layer ni $blocked} {
+        fail "ddm.lef has no obstruction over the whole block on $layer"
+    }
+}
+puts "views: ddm.lef obstructs the whole block on [join $blocked {, }]"
+foreach supply {VDD VSS} {
+    set mterm [$master findMTerm $supply]
+    if {$mterm eq "NULL"} {
+        fail "ddm.lef has no supply pin $supply"
+        continue
+    }
+    set layers {}
+    set stripes {}
+    foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+            set layer [[$box getTechLayer] getName]
+            if {$layer ni $layers} {
+                lappend layers $layer
+            }
+            if {[$box xMin] == 0 && [$box xMax] == $width} {
+                lappend stripes [$box yMin]
+            }
+        }
+    }
+    if {$layers ne "TopMetal2"} {
+        fail "ddm.lef pin $supply is on [join $layers {, }], not on TopMetal2 alone"
+    }
+    set stripes [lsort -integer -unique $stripes]
+    if {[llength $stripes] < 2} {
+        fail "ddm.lef pin $supply has [llength $stripes] stripes across the block"
+        continue
+    }
+    set pitches [lsort -unique [lmap low [lrange $stripes 0 end-1] high [lrange $stripes 1 end] {expr {$high - $low}}]]
+    puts "views: ddm.lef $supply [llength $stripes] TopMetal2 stripes across the block, the first at y [expr {[lindex $stripes 0] / 1000.0}] um, [join [lmap pitch $pitches {expr {$pitch / 1000.0}}] {, }] um apart"
+}
+
+# layout cells: the block, and every master it places, macros among them
+set cell_list $dir/work/ddm_gds_cells.txt
+if {![file readable $cell_list]} {
+    fail "$cell_list is missing, so run scripts/check_withdrawn --gds with --cells-out first"
+} else {
+    set handle [open $cell_list]
+    set cells [split [string trim [read $handle]] \n]
+    close $handle
+    set used {}
+    foreach inst [$block getInsts] {
+        set name [[$inst getMaster] getName]
+        if {![dict exists $used $name]} {
+            dict set used $name [[$inst getMaster] isBlock]
+        }
+    }
+    set absent {}
+    foreach name [concat ddm [dict keys $used]] {
+        if {$name ni $cells} {
+            lappend absent $name
+        }
+    }
+    if {[llength $absent]} {
+        fail "ddm.gds has no cell for [join $absent {, }]"
+    }
+    set macros [dict keys [dict filter $used value 1]]
+    puts "views: ddm.gds holds [llength $cells] cells, with ddm and all [dict size $used] masters it places ([join $macros {, }] among them)"
+}
+
+# parasitics of the block
+set handle [open $dir/ddm.spef]
+set header [read $handle 4000]
+close $handle
+if {![regexp {\*DESIGN\s+"?ddm"?} $header]} {
+    fail "ddm.spef is not the SPEF of ddm"
+}
 
 # read every timing model back and compare its ports
 set temperatures [dict create slow 125 fast -40 typ 25]
