@@ -216,6 +216,73 @@ bad-routing:
 		--routed-def $(BAD)/routed.def > $(BAD)/routing.log 2>&1; status=$$?; cat $(BAD)/routing.log; \
 		test $$status -ne 0 && grep -q 'FAIL signal wires stay on Metal1 to Metal5' $(BAD)/routing.log
 
+# The flow's timing of a routed database against the sign-off command's, path by path. The sign-off timing comes
+# from its own run, 'signoff run signoff/ddm.toml --only slack -j 4 --out $(CORR_SIGNOFF)', on the same database.
+.PHONY: timing-correlation correlation-spef correlation-case bad-correlation
+CORR_ODB ?= $(FINAL_ODB)
+CORR_SPEF ?= $(REPORTS)/eco/before.spef
+CORR_OTHER_SPEF ?=
+CORR_CORNER ?= slow
+CORR_SIGNOFF ?= build/signoff/slack
+CORR_OUT ?= build/correlation/$(CORR_CORNER)
+CORR_COUNT ?= 20
+CORR_VIEW = $(CORR_SIGNOFF)/timing/func/$(if $(filter fast,$(CORR_CORNER)),fast_1p32V_m40C,slow_1p08V_125C)
+CORR_ENV = CORR_PLATFORM=$(PLATFORM_DIR) CORR_SDC=constraints/ddm_func.sdc CORR_CORNER=$(CORR_CORNER)
+CORR_COMPARE = --setup-margin $(ECO_SETUP_MARGIN) --hold-margin $(ECO_HOLD_MARGIN)
+CORR_CASE := tests/cases/correlation
+
+timing-correlation:
+	@test -f $(CORR_VIEW)/sta.tsv || { echo "correlation: FAIL no sign-off timing in $(CORR_VIEW)"; exit 1; }
+	@rm -rf $(CORR_OUT) && mkdir -p $(CORR_OUT)
+	@scripts/timing_correlation endpoints --signoff-slacks $(CORR_VIEW)/sta.tsv --count $(CORR_COUNT) \
+		--out $(CORR_OUT)/signoff_endpoints.txt
+	@echo "correlation: flow session"
+	@$(CORR_ENV) CORR_SESSION=flow CORR_ODB=$(CORR_ODB) CORR_SPEF=$(CORR_SPEF) CORR_OTHER_SPEF=$(CORR_OTHER_SPEF) \
+		CORR_OUT=$(CORR_OUT)/flow CORR_ENDPOINTS=$(CORR_OUT)/signoff_endpoints.txt $(OPENROAD) scripts/timing_correlation.tcl
+	@scripts/timing_correlation endpoints --signoff-slacks $(CORR_VIEW)/sta.tsv --count $(CORR_COUNT) \
+		--report $(CORR_OUT)/flow/paths.rpt --out $(CORR_OUT)/endpoints.txt
+	@echo "correlation: single session on sign-off's database and parasitics"
+	@$(CORR_ENV) CORR_SESSION=single CORR_ODB=$(CORR_SIGNOFF)/layout/final.odb CORR_OTHER_SPEF= \
+		CORR_SPEF=$(CORR_SIGNOFF)/parasitics/$(notdir $(CORR_VIEW)).spef CORR_OUT=$(CORR_OUT)/signoff \
+		CORR_ENDPOINTS=$(CORR_OUT)/endpoints.txt $(OPENROAD) scripts/timing_correlation.tcl
+	scripts/timing_correlation compare --flow $(CORR_OUT)/flow --replica $(CORR_OUT)/signoff --signoff $(CORR_SIGNOFF) \
+		--corner $(CORR_CORNER) --count $(CORR_COUNT) $(CORR_COMPARE) --out $(CORR_OUT)/correlation.txt
+
+# The flow's SPEF with the capacitance unit of each of sign-off's corner SPEFs, for a flow session on sign-off's RC.
+CORR_SCALED ?= build/correlation/spef
+
+correlation-spef:
+	@mkdir -p $(CORR_SCALED)
+	@grep -qx '\*C_UNIT 1 PF' $(CORR_SPEF) || { echo "correlation: FAIL $(CORR_SPEF) is not in plain picofarads"; exit 1; }
+	@for pair in slow_1p08V_125C:max fast_1p32V_m40C:min; do \
+		unit=$$(grep -m1 '^\*C_UNIT' $(CORR_SIGNOFF)/parasitics/$${pair%%:*}.spef) || exit 1; \
+		sed "0,/^\*C_UNIT 1 PF$$/s//$$unit/" $(CORR_SPEF) > $(CORR_SCALED)/$${pair#*:}.spef; \
+		echo "correlation: $(CORR_SCALED)/$${pair#*:}.spef with $$unit from $${pair%%:*}"; \
+	done
+
+# the committed excerpt of the slow-corner run must line up
+correlation-case:
+	scripts/timing_correlation compare --flow $(CORR_CASE)/flow --replica $(CORR_CASE)/replica \
+		--signoff $(CORR_CASE)/signoff --corner slow --count 3 $(CORR_COMPARE)
+
+# A truncated report, a missing hold report and an endpoint missing from sign-off's table must each fail it.
+BAD_CORR := $(BAD)/correlation
+BAD_CORR_VIEW := $(BAD_CORR)/signoff/timing/func/slow_1p08V_125C
+BAD_CORR_RUN = scripts/timing_correlation compare --flow $(BAD_CORR)/flow --replica $(BAD_CORR)/replica \
+	--signoff $(BAD_CORR)/signoff --corner slow --count 3 > $(BAD_CORR)/$(1).log 2>&1; status=$$?; \
+	cat $(BAD_CORR)/$(1).log; test $$status -ne 0 && grep -q '$(2)' $(BAD_CORR)/$(1).log
+
+bad-correlation:
+	@rm -rf $(BAD_CORR) && mkdir -p $(BAD) && cp -r $(CORR_CASE) $(BAD_CORR)
+	@awk '/data arrival time/ { last = NR } { line[NR] = $$0 } END { for (n = 1; n <= last; n++) print line[n] }' \
+		$(CORR_CASE)/flow/paths.rpt > $(BAD_CORR)/flow/paths.rpt
+	@$(call BAD_CORR_RUN,truncated,FAIL .*paths.rpt: path [0-9]* .*no slack line)
+	@cp $(CORR_CASE)/flow/paths.rpt $(BAD_CORR)/flow/paths.rpt && rm $(BAD_CORR_VIEW)/hold.rpt
+	@$(call BAD_CORR_RUN,no_hold,FAIL .*hold.rpt: report missing)
+	@cp $(CORR_CASE)/signoff/timing/func/slow_1p08V_125C/hold.rpt $(BAD_CORR_VIEW)/
+	@grep -v 'ahead_score\[23\]' $(CORR_CASE)/signoff/timing/func/slow_1p08V_125C/sta.tsv > $(BAD_CORR_VIEW)/sta.tsv
+	@$(call BAD_CORR_RUN,unmatched,FAIL setup endpoint u_resolver/ahead_score\[23\].*not in sign-off)
+
 # the whole flow to GDS, the hand-off views, the project's own checks and the sign-off command
 signoff: gds
 	$(MAKE) --no-print-directory views
@@ -244,7 +311,9 @@ CI_STEPS := \
 	bad-scan:bad-scan \
 	bad-xprop:bad-xprop \
 	bad-routing:bad-routing \
-	bad-views:bad-views
+	bad-views:bad-views \
+	correlation-case:correlation-case \
+	bad-correlation:bad-correlation
 
 signoff-lock:
 	signoff lock
