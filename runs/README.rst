@@ -168,3 +168,12 @@ Each row is a run that reached a stage and decided something. Slack is at the sl
      - 0 (0.2); overflow (0.3)
      - 504 after pass 12, then 36,211 in the antenna round's first pass (running)
      -
+   * - ``19-timing-correlation.rst``
+     - ``5d8391c`` (database of ``cc4f8d0``)
+     - timing correlation, flow against sign-off
+     - -1.373 flow, -2.225 sign-off (same database)
+     - -12.092 flow, -66.793 sign-off
+     - -0.028 flow, -0.037 sign-off (fast)
+     -
+     -
+     -
