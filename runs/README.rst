@@ -177,3 +177,12 @@ Each row is a run that reached a stage and decided something. Slack is at the sl
      -
      -
      -
+   * - ``19-timing-correlation.rst``
+     - ``5d8391c`` (database of ``cc4f8d0``)
+     - timing correlation, flow against sign-off
+     - -1.373 flow, -2.225 sign-off (same database)
+     - -12.092 flow, -66.793 sign-off
+     - -0.028 flow, -0.037 sign-off (fast)
+     -
+     -
+     -
