@@ -19,11 +19,11 @@ DRT_PASSES := 12
 DRT_THREADS := 10
 DRT_ANTENNA_PASSES := 8
 
-# Timing repair after routing: repair_design, then setup and hold repair on the flow's extraction, then an incremental
-# route. The margins stand for sign-off's extraction corners, about 11% of wire RC from the flow's nominal rules
-# (the routed block of runs/16 read setup -1.373 ns here and -2.225 ns in sign-off, on a path with 1.5 ns slews).
+# Timing repair after routing: repair_design, then setup and hold repair, then an incremental route. The stage times
+# the extraction as sign-off does, with the capacitance scaled per corner (flow/eco.tcl, runs/19), so the margins cover
+# only the estimates of the nets that the repair rebuilds.
 ECO_REPAIR := 1
-ECO_SETUP_MARGIN := 0.25
+ECO_SETUP_MARGIN := 0.10
 ECO_HOLD_MARGIN := 0.03
 
 # stage keys

@@ -15,15 +15,63 @@ foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist} 
     read_liberty -corner fast $platform/lib/${macro}_fast_1p32V_m55C.lib
 }
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
-source $platform/setRC.tcl
+
+# Time what sign-off times. Sign-off reads the same extraction with its capacitance scaled by 1.12 at the slow
+# corner and by 0.88 at the fast one, which took the worst setup of one routed block from -1.373 ns here to
+# -2.225 ns there (runs/19). The wire estimates of the nets that the repair rebuilds are scaled alike.
+set corner_scale {slow 1.12 fast 0.88}
+
+proc source_scaled_rc {path} {
+    set handle [open $path]
+    set lines [split [read $handle] "\n"]
+    close $handle
+    foreach line $lines {
+        if {![regexp {^\s*(set_layer_rc|set_wire_rc)\s+(.*)$} $line -> command arguments]} continue
+        foreach {corner scale} $::corner_scale {
+            set scaled {}
+            set next_is_capacitance 0
+            foreach word $arguments {
+                if {$next_is_capacitance} {
+                    set word [expr {$word * $scale}]
+                    set next_is_capacitance 0
+                }
+                if {$word eq "-capacitance"} {
+                    set next_is_capacitance 1
+                }
+                lappend scaled $word
+            }
+            $command -corner $corner {*}$scaled
+        }
+    }
+}
+
+source_scaled_rc $platform/setRC.tcl
+
+# write one copy of a SPEF for each corner with its capacitance unit scaled
+proc write_corner_spefs {spef} {
+    foreach {corner scale} $::corner_scale {
+        set target [file rootname $spef]_$corner.spef
+        exec sed "0,/^\\*C_UNIT 1 PF\$/s//*C_UNIT $scale PF/" $spef > $target
+        set unit [exec grep -m 1 {^\*C_UNIT} $target]
+        if {$unit ne "*C_UNIT $scale PF"} {
+            utl::error FLW 941 "$target has '$unit', not a capacitance unit of $scale PF"
+        }
+    }
+}
+
+proc read_corner_spefs {spef} {
+    foreach {corner scale} $::corner_scale {
+        read_spef -corner $corner [file rootname $spef]_$corner.spef
+    }
+}
 
 # extract the routed wires
 define_process_corner -ext_model_index 0 X
 proc extract {spef} {
     extract_parasitics -ext_model_file $::env(ECO_RCX_RULES)
     write_spef $spef
-    read_spef -corner slow $spef
-    read_spef -corner fast $spef
+    write_corner_spefs $spef
+    read_corner_spefs $spef
 }
 
 
@@ -38,11 +86,11 @@ proc report {label} {
 if {$::env(ECO_STEP) eq "extract"} {
     extract_parasitics -ext_model_file $::env(ECO_RCX_RULES)
     write_spef $work/before.spef
-    puts "eco: wrote $work/before.spef"
+    write_corner_spefs $work/before.spef
+    puts "eco: wrote $work/before.spef and its corner copies"
     exit 0
 }
-read_spef -corner slow $work/before.spef
-read_spef -corner fast $work/before.spef
+read_corner_spefs $work/before.spef
 
 # Read the constraints after the parasitics, because the port budgets take their reference register from the
 # clock arrivals seen when the SDC is read.
