@@ -173,6 +173,13 @@ puts "eco: [llength $moved] cells new, moved or resized, [dict size $touched] ne
 global_route -end_incremental -congestion_report_file $work/congestion_eco.rpt
 detailed_route -output_drc $work/eco_drc.rpt -output_maze $work/maze.log -verbose 1 \
     -droute_end_iter $::env(ECO_DRT_ITERATIONS)
+
+# Repair the antenna misses that the routes still hold, and route once more with a bound of its own. The
+# route's antenna round left 54 nets of 368 (runs/20).
+if {[repair_antennas -iterations 1]} {
+    detailed_route -output_drc $work/eco_antenna_drc.rpt -output_maze $work/maze_antenna.log -verbose 1 \
+        -droute_end_iter $::env(ECO_ANTENNA_PASSES)
+}
 check_antennas -report_file $work/eco_antennas.log
 filler_placement $::env(ECO_FILL_CELLS)
 global_connect
