@@ -186,3 +186,12 @@ Each row is a run that reached a stage and decided something. Slack is at the sl
      -
      -
      -
+   * - ``20-field-north-and-density.rst``
+     - ``a1a1d88`` (route of the frozen netlist on the flow of ``1fa27ce``)
+     - placement, global and detailed route
+     - +0.002 after global route (flow SDC)
+     -
+     - +0.030
+     - 0
+     - 0 after the main route; 118 after the antenna round, 54 antenna nets
+     - 49.3% utilization for the placer (``a1a1d88``)
