@@ -17,7 +17,7 @@ The plan was reviewed against the requirements by working concrete cases through
      - With the bank taken from slot[2], gates n and n+2 share a bank in three gates of four. With back-to-back gates of eight targets, gate 0's bin reads lose to gate 2's writes until about cycle 258, and gate 1's first header leaves 165 to 173 cycles after its last bin, against the limit of 160.
      - serious
      - The bank comes from the free-running gate index, so gate n+2 writes the other bank of its half. Row 12 later adds the bin parity to the mapping.
-     - Bench run ``workload`` (``latency_cycles`` at most 160), ``make unit``
+     - Bench run ``workload`` (``latency_cycles`` at most 160), ``make unit``, ``make read-port`` (the buffer's reads in the block, every cycle)
    * - 2
      - Half and slot taken from the gate number in frame. Back-to-back one-gate frames rewrite slot 0 before its targets are read, an ``in_sof`` at bin 9 of gate 1 rewrites the slot of a finished gate, and five-gate frames with a lag of five gates read the next frame's bins.
      - serious
@@ -72,7 +72,7 @@ The plan was reviewed against the requirements by working concrete cases through
      - Back-to-back gates with eight targets and ``out_ready`` low from cycle 150 to 450. Gate n+4 then writes gate n's bank in every cycle until 512, gate n's reads wait for it, and extraction stays several gates behind. Headers leave more than 400 cycles after their gate's last bin while ``out_ready`` stays high.
      - serious
      - Bank = {half, slot[0] XOR bin[0]}, so writes alternate banks and a refused read proceeds in the next cycle. The reference model includes these waits.
-     - Bench run ``stall`` (latency back under 160 within a few gates), ``make unit``
+     - Bench run ``stall`` (latency back under 160 within a few gates), ``make unit``, ``make read-port``
    * - 13
      - ``presetn`` during a commit clears the pending flag while the core is still loading. The host can write new values that the matcher or extraction then copies in mid-change, and a second commit can be acknowledged although it never fully loaded.
      - minor
@@ -92,4 +92,4 @@ The plan was reviewed against the requirements by working concrete cases through
      - With the bin parity in the bank select, reads of gate n now meet gate n+2's writes on one bin parity in two, where the plan had no such conflict without backpressure.
      - minor
      - None needed. A refused read waits one cycle, a record takes at most nine cycles, and eight records still leave within the gate period. The first header reads no bin and stays at cycle 145.
-     - ``make unit``, and ``latency_cycles`` of the bench run ``workload``
+     - ``make unit``, ``make read-port``, and ``latency_cycles`` of the bench run ``workload``
