@@ -127,7 +127,14 @@ Antenna misses after the main route
 
 The router's check (``drt_antennas_main.log``) found 368 nets, all on the cumulative area rule without a diffusion below the layer (required ratio 200): 293 on Metal4, 161 on Metal3 and 10 on Metal2, at ratios of 200 to 1,039 (median 244). 279 of them are in the resolver, 27 in the matcher. Each such net rises to Metal3 or Metal4 and reaches its driver only through a higher layer, so the gate sees the lower layers' wire alone. Global routing's check placed 1,088 jumpers and 1,705 diodes on this block, and its margin pass saw no net within 30% of the limit. The global route's own estimate for these nets could not be read back in a separate session (a database read with its guides has no routes for the checker), so the part that jumpers and layer changes of the detailed router play in the gap is not measured. The ECO stage now repairs the nets left after the round, with eight passes of its own (``41d66fd`` and the commit after it).
 
+Route of ``a1a1d88`` and the ECO trial
+--------------------------------------
+
+``make route`` in a clean checkout of ``a1a1d88`` (10 threads): the main route left 123 violations after twelve passes (6,426 s; pass 0 124,593, pass 3 7,174, pass 11 123), 61 nets were over the antenna rule, and the round ended at 447 violations after its eight passes (1,866 s). Its database is kept for the ECO stage, GDS and sign-off, which have not run on it.
+
+The ECO stage of ``41d66fd`` ran on the frozen netlist's route above. Its session read the block as sign-off does: setup -2.378 ns (TNS -95.308) at slow and hold -0.016 ns at fast. ``repair_design`` inserted 701 buffers on 616 nets, setup repair resized 428 cells and stopped at -0.222 ns on ``u_resolver/ahead_score[12]`` (the frozen RTL's broadcast path), and hold repair placed 23 buffers (+0.030 ns). Its incremental global route of 2,752 touched nets then ran for 2 h 30 min without ending and was stopped, so this trial wrote no database.
+
 Not checked
 -----------
 
-The global route estimates of the antenna nets, placed timing of the variants on sign-off's corner scale, and the route of ``a1a1d88`` (running when this was written).
+The global route estimates of the antenna nets, placed timing of the variants on sign-off's corner scale, the ECO stage, GDS and sign-off on either route.
