@@ -3,7 +3,11 @@
 set platform $::env(ECO_PLATFORM)
 set work $::env(ECO_WORK)
 file mkdir $work
-read_db $::env(ECO_IN)
+set step $::env(ECO_STEP)
+if {$step ni {extract repair route}} {
+    utl::error FLW 942 "ECO_STEP is '$step', not extract, repair or route"
+}
+read_db [expr {$step eq "route" ? "$work/repaired.odb" : $::env(ECO_IN)}]
 set block [ord::get_db_block]
 
 # libraries, both corners
@@ -81,26 +85,6 @@ proc report {label} {
         [sta::worst_slack -min -corner fast] [sta::worst_slack -min -corner slow]]
 }
 
-# Extract in a session of its own that writes no database, because extraction drops the router's patches
-# (Min_Area) from the wires it reads.
-if {$::env(ECO_STEP) eq "extract"} {
-    extract_parasitics -ext_model_file $::env(ECO_RCX_RULES)
-    write_spef $work/before.spef
-    write_corner_spefs $work/before.spef
-    puts "eco: wrote $work/before.spef and its corner copies"
-    exit 0
-}
-read_corner_spefs $work/before.spef
-
-# Read the constraints after the parasitics, because the port budgets take their reference register from the
-# clock arrivals seen when the SDC is read.
-set ::clock_tree_built 1
-read_sdc $::env(ECO_SDC)
-set_propagated_clock [all_clocks]
-report before
-report_checks -path_delay max -corner slow -group_path_count 5 -format end > $work/before_setup.txt
-report_checks -path_delay min -corner fast -group_path_count 20 -format end > $work/before_hold.txt
-
 # snapshot of every net's pins and every cell's place
 proc snapshot {} {
     set cells {}
@@ -117,65 +101,120 @@ proc snapshot {} {
     return [list $cells $nets]
 }
 
-set needs_eco [expr {[sta::worst_slack -max -corner slow] < $::env(ECO_SETUP_MARGIN) ||
-                     [sta::worst_slack -min -corner fast] < $::env(ECO_HOLD_MARGIN)}]
-if {!$needs_eco} {
-    puts "eco: timing met with margin, database copied unchanged"
-    write_db $::env(ECO_OUT)
-    exit 0
-}
-if {!$::env(ECO_REPAIR)} {
-    puts "eco: timing misses are left for sign-off, because repair is off (ECO_REPAIR=0); database copied unchanged"
-    write_db $::env(ECO_OUT)
+# The stage runs in three sessions, each of which saves its result, so that a later step can run again alone:
+#   extract  the routed block as it stands, to before.spef and its corner copies
+#   repair   timing and antenna repair on the extraction, then the wires of every changed net are dropped
+#            (repaired.odb)
+#   route    global routing of the nets without wires, detailed routing, a bounded antenna round, fill
+#            (ECO_OUT), then extraction and the timing after
+
+# Extract in a session of its own that writes no database, because extraction drops the router's patches
+# (Min_Area) from the wires it reads.
+if {$step eq "extract"} {
+    extract_parasitics -ext_model_file $::env(ECO_RCX_RULES)
+    write_spef $work/before.spef
+    write_corner_spefs $work/before.spef
+    puts "eco: wrote $work/before.spef and its corner copies"
     exit 0
 }
 
-# open the rows and start an incremental route
-remove_fillers
+proc read_constraints {} {
+    # Read the constraints after the parasitics, because the port budgets take their reference register from the
+    # clock arrivals seen when the SDC is read.
+    set ::clock_tree_built 1
+    read_sdc $::env(ECO_SDC)
+    set_propagated_clock [all_clocks]
+}
+
+# count the nets that have pins to join and no wires
+proc unrouted_nets {} {
+    set count 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getTermCount] < 2} continue
+        if {[$net getWire] eq "NULL"} { incr count }
+    }
+    return $count
+}
+
+if {$step eq "repair"} {
+    # The nets that the repair rebuilds have no extraction. Placement estimates with the scaled layer RC stand for
+    # them, and the extraction replaces the estimates of every other net.
+    estimate_parasitics -placement
+    read_corner_spefs $work/before.spef
+    read_constraints
+    report before
+    report_checks -path_delay max -corner slow -group_path_count 5 -format end > $work/before_setup.txt
+    report_checks -path_delay min -corner fast -group_path_count 20 -format end > $work/before_hold.txt
+
+    remove_fillers
+    set needs_eco [expr {[sta::worst_slack -max -corner slow] < $::env(ECO_SETUP_MARGIN) ||
+                         [sta::worst_slack -min -corner fast] < $::env(ECO_HOLD_MARGIN)}]
+    if {!$needs_eco} {
+        puts "eco: timing met with margin, no timing repair"
+    } elseif {!$::env(ECO_REPAIR)} {
+        puts "eco: timing misses are left for sign-off, because repair is off (ECO_REPAIR=0)"
+    } else {
+        lassign [snapshot] cells_before nets_before
+
+        # repair slew, capacitance and fanout, then setup, then hold
+        repair_design -verbose
+        repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -verbose
+        repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+        detailed_placement
+        check_placement
+        report "after repair, estimated"
+
+        # Diodes for the antenna misses of the routed wires, so that one detailed route joins them with the
+        # repaired nets. The route's own antenna round leaves some 50 to 60 nets (runs/20).
+        source $::env(ECO_LAYERS)
+        repair_antennas -iterations 1
+        check_placement
+
+        # Drop the wires of every net whose pins changed or moved, so that the routers join them again.
+        lassign [snapshot] cells_after nets_after
+        set moved {}
+        dict for {name place} $cells_after {
+            if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $place} { lappend moved $name }
+        }
+        set touched {}
+        foreach name $moved {
+            foreach iterm [[$block findInst $name] getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] 1 }
+            }
+        }
+        dict for {name pins} $nets_after {
+            if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} { dict set touched $name 1 }
+        }
+        set destroyed 0
+        foreach name [dict keys $touched] {
+            set wire [[$block findNet $name] getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+                incr destroyed
+            }
+        }
+        puts "eco: [llength $moved] cells new, moved or resized, [dict size $touched] nets touched, $destroyed wires removed"
+    }
+    write_db $work/repaired.odb
+    puts "eco: wrote $work/repaired.odb, [unrouted_nets] nets without wires"
+    exit 0
+}
+
+# route: global routing of the nets without wires, then detailed routing of the whole block
 source $::env(ECO_LAYERS)
-global_route -start_incremental
-lassign [snapshot] cells_before nets_before
-
-# repair slew, capacitance and fanout, then setup, then hold
-repair_design -verbose
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -verbose
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
-detailed_placement
-check_placement
-
-# Drop the wires of every net whose pins changed or moved, so that the router joins them again.
-lassign [snapshot] cells_after nets_after
-set moved {}
-dict for {name place} $cells_after {
-    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $place} { lappend moved $name }
+set unrouted [unrouted_nets]
+puts "eco: $unrouted nets without wires"
+if {$unrouted > 0} {
+    # A global route of a block with detailed routes routes only the nets without wires, in seconds; the
+    # incremental mode instead ran for hours on such a block and once stopped in its maze router (GRT-0183). The
+    # route is allowed to end with overflow, because the detailed router reads the other nets' real wires.
+    global_route -allow_congestion -congestion_iterations 30 -congestion_report_file $work/congestion_eco.rpt -verbose
 }
-set touched {}
-foreach name $moved {
-    foreach iterm [[$block findInst $name] getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] 1 }
-    }
-}
-dict for {name pins} $nets_after {
-    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} { dict set touched $name 1 }
-}
-set destroyed 0
-foreach name [dict keys $touched] {
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr destroyed
-    }
-}
-puts "eco: [llength $moved] cells new, moved or resized, [dict size $touched] nets touched, $destroyed wires removed"
-
-# route the touched nets
-global_route -end_incremental -congestion_report_file $work/congestion_eco.rpt
 detailed_route -output_drc $work/eco_drc.rpt -output_maze $work/maze.log -verbose 1 \
-    -droute_end_iter $::env(ECO_DRT_ITERATIONS)
+    -droute_end_iter $::env(ECO_DRT_PASSES)
 
-# Repair the antenna misses that the routes still hold, and route once more with a bound of its own. The
-# route's antenna round left 54 nets of 368 (runs/20).
+# Repair the antenna misses that the routes still hold, and route once more with a bound of its own.
 if {[repair_antennas -iterations 1]} {
     detailed_route -output_drc $work/eco_antenna_drc.rpt -output_maze $work/maze_antenna.log -verbose 1 \
         -droute_end_iter $::env(ECO_ANTENNA_PASSES)
@@ -186,9 +225,9 @@ global_connect
 
 write_db $::env(ECO_OUT)
 
-# Judge the patched block on fresh extraction with the constraints as read. Reading the SDC again would fail,
-# because a port's input delay with a reference pin can't be replaced.
+# Judge the patched block on fresh extraction with the constraints read after it.
 extract $work/after.spef
+read_constraints
 report after
 report_checks -path_delay max -corner slow -group_path_count 5 -format end > $work/after_setup.txt
 report_checks -path_delay min -corner fast -group_path_count 20 -format end > $work/after_hold.txt
