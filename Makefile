@@ -25,9 +25,10 @@ DRT_ANTENNA_PASSES := 8
 ECO_REPAIR := 1
 ECO_SETUP_MARGIN := 0.10
 ECO_HOLD_MARGIN := 0.03
-# The ECO's detailed route reroutes the whole block from its first pass, as the antenna round does (runs/20), and
-# gets more passes than the main route so that it ends clean.
+# The ECO's detailed routes reroute the whole block from their first pass, as the antenna round does (runs/20), and
+# get more passes than the main route so that they end clean.
 ECO_DRT_PASSES := 20
+ECO_ANTENNA_PASSES := 20
 
 # stage keys
 hash = $(shell cat $(1) /dev/null | sha256sum | cut -c1-16)
@@ -40,7 +41,7 @@ PLACE_KEY := $(shell echo $(FLOORPLAN_KEY) $(call hash,flow/post_global_place.tc
 CTS_KEY := $(shell echo $(PLACE_KEY) $(call hash,flow/post_cts.tcl) | sha256sum | cut -c1-16)
 GRT_KEY := $(shell echo $(CTS_KEY) $(call hash,flow/grt_layers.tcl flow/fastroute.tcl flow/grt_antennas.tcl) | sha256sum | cut -c1-16)
 ROUTE_KEY := $(shell echo $(GRT_KEY) $(DRT_PASSES) $(DRT_THREADS) $(DRT_ANTENNA_PASSES) $(call hash,flow/drt_antennas.tcl) | sha256sum | cut -c1-16)
-ECO_KEY := $(shell echo $(ROUTE_KEY) $(call hash,flow/eco.tcl flow/grt_layers.tcl flow/fastroute.tcl constraints/*.sdc) repair-$(ECO_REPAIR)-$(ECO_SETUP_MARGIN)-$(ECO_HOLD_MARGIN)-$(DRT_ANTENNA_PASSES)-$(ECO_DRT_PASSES) | sha256sum | cut -c1-16)
+ECO_KEY := $(shell echo $(ROUTE_KEY) $(call hash,flow/eco.tcl flow/grt_layers.tcl flow/fastroute.tcl constraints/*.sdc) repair-$(ECO_REPAIR)-$(ECO_SETUP_MARGIN)-$(ECO_HOLD_MARGIN)-$(ECO_ANTENNA_PASSES)-$(ECO_DRT_PASSES) | sha256sum | cut -c1-16)
 GDS_KEY := $(shell echo $(ECO_KEY) | sha256sum | cut -c1-16)
 STAGE := bash flow/stage.sh
 
@@ -88,7 +89,7 @@ route: grt
 ECO := ECO_PLATFORM=$(PLATFORM_DIR) ECO_IN=$(RESULTS)/5_route.odb ECO_OUT=$(RESULTS)/6_1_fill.odb \
 	ECO_WORK=$(REPORTS)/eco ECO_SDC=constraints/ddm_func.sdc ECO_LAYERS=flow/grt_layers.tcl \
 	ECO_RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-	ECO_DRT_PASSES=$(ECO_DRT_PASSES) ECO_ANTENNA_PASSES=$(DRT_ANTENNA_PASSES) ECO_FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" ECO_REPAIR=$(ECO_REPAIR) \
+	ECO_DRT_PASSES=$(ECO_DRT_PASSES) ECO_ANTENNA_PASSES=$(ECO_ANTENNA_PASSES) ECO_FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" ECO_REPAIR=$(ECO_REPAIR) \
 	MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5
 
 eco: route

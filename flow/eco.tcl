@@ -213,9 +213,11 @@ if {$unrouted > 0} {
 }
 detailed_route -output_drc $work/eco_drc.rpt -output_maze $work/maze.log -verbose 1 \
     -droute_end_iter $::env(ECO_DRT_PASSES)
+write_db $work/routed.odb
 
-# Repair the antenna misses that the routes still hold, and route once more with a bound of its own.
-if {[repair_antennas -iterations 1]} {
+# Repair the antenna misses of the new routes, and route once more with a bound of its own. The repair must allow
+# the global route's congestion too, or the detailed router refuses the guides (DRT-0352).
+if {[repair_antennas -iterations 1 -allow_congestion]} {
     detailed_route -output_drc $work/eco_antenna_drc.rpt -output_maze $work/maze_antenna.log -verbose 1 \
         -droute_end_iter $::env(ECO_ANTENNA_PASSES)
 }
