@@ -18,11 +18,11 @@ Hand-off views
    * - ``ddm.gds``
      - Layout of the block, with the standard cells and the 512x64 and 256x48 SRAM macros
    * - ``ddm.lef``
-     - Abstract. Signal pins on the edges, obstructions over the whole outline, ``VDD`` and ``VSS`` on TopMetal2
+     - Abstract. Signal pins on the edges, obstructions over the whole outline on Metal1 to Metal5 and on the block's own straps on TopMetal1, ``VDD`` and ``VSS`` on TopMetal2
    * - ``ddm.v``
-     - Netlist without supply pins
+     - Netlist without supply pins, for timing
    * - ``ddm_pg.v``
-     - Netlist with supply pins
+     - Netlist with supply pins and every instance of the layout, for LVS
    * - ``ddm.spef``
      - Parasitics of the routed block, extracted with the kit's OpenRCX rules
    * - ``ddm_slow.lib``
@@ -36,7 +36,7 @@ Hand-off views
    * - ``ddm_shift.sdc``
      - Constraints of the scan shift mode
 
-The netlists leave out the fill and decap cells and keep the antenna diodes, whose pins load the routed nets and appear in the SPEF. The timing models are written with the functional constraints less the input driving cells, each in a session of its own corner. ``make views`` also checks that no view, and no cell of the GDS, names the withdrawn SRAM shape ``RM_IHPSG13_1P_1024x64_c2_bm_bist``.
+``ddm.v`` leaves out the fill and decap cells, which have no signal pins, and keeps the antenna diodes, whose pins load the routed nets and appear in the SPEF. ``ddm_pg.v`` holds every instance that has supply pins in the layout, the fill and decap cells among them, each with its ``VDD`` and ``VSS`` connections, so you compare it with ``ddm.gds`` in LVS. ``make views`` checks that it has as many instances of each cell as the routed database. The timing models are written with the functional constraints less the input driving cells, each in a session of its own corner. ``make views`` also checks that no view, and no cell of the GDS, names the withdrawn SRAM shape ``RM_IHPSG13_1P_1024x64_c2_bm_bist``.
 
 The two SDC files stand alone. Each holds the evaluated commands of its mode, with the port budgets as literal ``set_input_delay`` and ``set_output_delay`` commands and the reasons for the exceptions as comments, and sources no other file. You can time the block on its own by reading the kit's Liberty files, ``ddm.v``, ``ddm.spef`` and one SDC into OpenSTA. ``make views`` does exactly that for each mode and corner in a fresh ``sta`` session and compares the worst setup and hold slack with its own timing of the routed database, and it fails if they differ by more than 0.5 ps or if the file sets other constraints than the project's mode constraints.
 
@@ -74,7 +74,7 @@ Each edge carries one interface. The pins of an edge are spread evenly over the 
      - 18
      - Metal2
 
-Signals inside the block route on Metal1 to Metal5. The abstract obstructs the whole outline on every layer from Metal1 to TopMetal2, so you route no chip signal across the block and reach its signal pins from outside the outline on their own layer.
+Signals inside the block route on Metal1 to Metal5. The abstract obstructs the whole outline on these layers, so you reach the signal pins from outside the outline on their own layer. Above Metal5 the abstract obstructs only what the block has there. Its TopMetal1 straps are obstructions at their exact size, and its TopMetal2 straps are the supply pins, with no obstruction around them. You can therefore route chip signals and your grid across the block on TopMetal1 between the block's straps and on TopMetal2 between its pins, at the layer's own spacing (1.64 um on TopMetal1, 2.0 um on TopMetal2). ``make views`` fails if an obstruction on either layer overlaps a pin or covers area where the block has no shape.
 
 Supply
 ======
@@ -111,7 +111,7 @@ The block has one supply, ``VDD`` and ``VSS`` at 1.2 V. Its pins are the TopMeta
      - one row
      - Standard-cell rails
 
-The abstract of the routed block of ``runs/15-full-signoff-on-routed-block.rst`` has 22 straps of each net. The ``VSS`` straps span y = 31.4 + 75.6 k to 33.6 + 75.6 k um and the ``VDD`` straps y = 35.6 + 75.6 k to 37.8 + 75.6 k um, for k = 0 to 21. Your grid joins them on TopMetal2, the top layer of the kit. Run your TopMetal2 straps at the same heights and widths up to the west and east edges of the block, so that they meet the block's straps end to end. The abstract obstructs TopMetal1 and TopMetal2 over the outline, so no other connection into the block is possible.
+The abstract of the routed block of ``runs/15-full-signoff-on-routed-block.rst`` has 22 straps of each net. The ``VSS`` straps span y = 31.4 + 75.6 k to 33.6 + 75.6 k um and the ``VDD`` straps y = 35.6 + 75.6 k to 37.8 + 75.6 k um, for k = 0 to 21. Your grid joins them on TopMetal2, the top layer of the kit. You can run your TopMetal2 straps at the same heights and widths up to the west and east edges of the block, so that they meet the block's straps end to end, or lay them over the block's straps across the outline. The block's TopMetal1 straps are obstructions, so your grid reaches the block on the TopMetal2 pins only.
 
 The static IR drop must stay within 3% of the supply on each rail, 36 mV at 1.2 V, with the block fed at its TopMetal2 pins (``doc/spec.rst`` and ``signoff/ddm.limits.toml``). The sign-off IR-drop check passed on the routed block, for which sign-off gives a power of 143.7 mW (``runs/16-full-signoff-verdict.rst``). The budget counts from ideal supplies at the TopMetal2 pins, so the drop in your grid up to the block's edges comes on top of it.
 
