@@ -55,7 +55,8 @@ views:
 	@find $(VIEWS_OUT) -maxdepth 1 -type f -printf '%12s  %p\n' | sort -k2
 
 # An unrouted database must stop the extraction, a missing macro Liberty file its corner, a GDS cell of the withdrawn
-# shape the withdrawn check, and a hand-off SDC that sources a file or lacks a command the stand-alone check.
+# shape the withdrawn check, a hand-off SDC that sources a file or lacks a command the stand-alone check, and an
+# abstract with whole-block obstructions on the top layers or a supply netlist short of one instance the views check.
 BAD_VIEWS ?= $(BAD)/views
 BAD_VIEWS_ODB ?= $(PLACED_ODB)
 BAD_VIEWS_LIB := RM_IHPSG13_1P_256x48_c2_bm_bist_fast_1p32V_m55C.lib
@@ -65,6 +66,7 @@ BAD_SDC_ENV = VIEWS_ODB=$(BAD_VIEWS_ODB) VIEWS_DIR=$(BAD_SDC)/views VIEWS_PLATFO
 	VIEWS_CONSTRAINTS=constraints VIEWS_ESTIMATE=1
 BAD_SDC_CHECK = VIEWS_PLATFORM=$(VIEWS_PLATFORM) VIEWS_MODE=func VIEWS_CORNER=slow VIEWS_REFERENCE=$(BAD_SDC)/views/work/sdc \
 	$(STA) flow/views_sdc_check.tcl
+BAD_VIEWS_CHECK = VIEWS_ODB=$(BAD_VIEWS_ODB) VIEWS_CORNERS=slow $(OPENROAD) flow/views_check.tcl
 # top cell ddm holding one empty cell of each name given after the file
 WRITE_GDS = $(PYTHON_EXE) -c 'import sys, klayout.db as db; layout = db.Layout(); top = layout.create_cell("ddm"); \
 	[top.insert(db.CellInstArray(layout.create_cell(name).cell_index(), db.Trans())) for name in sys.argv[2:]]; \
@@ -114,4 +116,22 @@ bad-views:
 	@grep '^views: ' $(BAD_SDC)/missing.log
 	@grep -q 'views: FAIL ddm_func.sdc sets other constraints than constraints/ddm_func.sdc on the block, with [1-9][0-9]* written commands missing' \
 		$(BAD_SDC)/missing.log
+	@echo "bad-views: abstract and supply netlist of the placed block"
+	@VIEWS_PARTS="abstract netlist" VIEWS_DIR=$(BAD_SDC)/views $(BAD_VIEWS_CHECK) > $(BAD_VIEWS)/good.log 2>&1; status=$$?; \
+		grep '^views: ' $(BAD_VIEWS)/good.log; test $$status -eq 0
+	@echo "bad-views: abstract with the whole-block obstructions of write_abstract_lef"
+	@mkdir -p $(BAD_VIEWS)/abstract $(BAD_VIEWS)/netlist
+	@cp $(BAD_SDC)/views/work/ddm_bloated.lef $(BAD_VIEWS)/abstract/ddm.lef
+	@! VIEWS_PARTS=abstract VIEWS_DIR=$(BAD_VIEWS)/abstract $(BAD_VIEWS_CHECK) > $(BAD_VIEWS)/abstract.log 2>&1
+	@grep '^views: ' $(BAD_VIEWS)/abstract.log
+	@grep -q 'views: FAIL ddm.lef TopMetal2 obstruction (0, 0, .*) overlaps pin VDD' $(BAD_VIEWS)/abstract.log
+	@grep -q 'views: FAIL ddm.lef TopMetal1 obstructions cover .* where the block has no TopMetal1 shape' $(BAD_VIEWS)/abstract.log
+	@echo "bad-views: supply netlist without its first standard cell"
+	@awk '!done && /^ sg13g2_/ {skip = 1} skip {if (/\);$$/) {skip = 0; done = 1}; next} {print}' \
+		$(BAD_SDC)/views/ddm_pg.v > $(BAD_VIEWS)/netlist/ddm_pg.v
+	@! cmp -s $(BAD_SDC)/views/ddm_pg.v $(BAD_VIEWS)/netlist/ddm_pg.v
+	@! VIEWS_PARTS=netlist VIEWS_DIR=$(BAD_VIEWS)/netlist $(BAD_VIEWS_CHECK) > $(BAD_VIEWS)/netlist.log 2>&1
+	@grep '^views: ' $(BAD_VIEWS)/netlist.log
+	@grep -q 'views: FAIL ddm_pg.v has [0-9]* instances with supply pins, the database [0-9]*: sg13g2_[a-z0-9_]* [0-9]* of [0-9]*$$' \
+		$(BAD_VIEWS)/netlist.log
 	@echo "bad-views: every bad input failed"
