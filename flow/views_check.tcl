@@ -296,7 +296,7 @@ if {"abstract" in $parts} {
                 $layer [expr {$excess / $um2}] $layer [expr {100.0 * $excess / $block_area}]]
         }
         if {$open > 0} {
-            fail [format "ddm.lef leaves %.1f um2 of the block's %s shapes without obstruction or pin" $layer [expr {$open / $um2}]]
+            fail [format "ddm.lef leaves %.1f um2 of the block's %s shapes without obstruction or pin" [expr {$open / $um2}] $layer]
         }
         puts [format "views: ddm.lef %s %d obstructions over %.1f um2 (%.2f%% of the block), %d pin shapes, block shapes %.1f um2" \
             $layer [llength $boxes] [expr {$covered / $um2}] [expr {100.0 * $covered / $block_area}] \
