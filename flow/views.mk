@@ -56,7 +56,8 @@ views:
 
 # An unrouted database must stop the extraction, a missing macro Liberty file its corner, a GDS cell of the withdrawn
 # shape the withdrawn check, a hand-off SDC that sources a file or lacks a command the stand-alone check, and an
-# abstract with whole-block obstructions on the top layers or a supply netlist short of one instance the views check.
+# abstract with whole-block or missing obstructions on the top layers, a signal wire on TopMetal1 or a supply netlist
+# short of one instance the views check.
 BAD_VIEWS ?= $(BAD)/views
 BAD_VIEWS_ODB ?= $(PLACED_ODB)
 BAD_VIEWS_LIB := RM_IHPSG13_1P_256x48_c2_bm_bist_fast_1p32V_m55C.lib
@@ -126,6 +127,26 @@ bad-views:
 	@grep '^views: ' $(BAD_VIEWS)/abstract.log
 	@grep -q 'views: FAIL ddm.lef TopMetal2 obstruction (0, 0, .*) overlaps pin VDD' $(BAD_VIEWS)/abstract.log
 	@grep -q 'views: FAIL ddm.lef TopMetal1 obstructions cover .* where the block has no TopMetal1 shape' $(BAD_VIEWS)/abstract.log
+	@echo "bad-views: abstract without its TopMetal1 obstructions"
+	@mkdir -p $(BAD_VIEWS)/open
+	@sed '/^  OBS$$/,/^  END$$/{/^    LAYER TopMetal1 ;$$/,/^    LAYER\|^  END$$/{/^     RECT /d;/TopMetal1/d}}' \
+		$(BAD_SDC)/views/ddm.lef > $(BAD_VIEWS)/open/ddm.lef
+	@! cmp -s $(BAD_SDC)/views/ddm.lef $(BAD_VIEWS)/open/ddm.lef
+	@! VIEWS_PARTS=abstract VIEWS_DIR=$(BAD_VIEWS)/open $(BAD_VIEWS_CHECK) > $(BAD_VIEWS)/open.log 2>&1
+	@grep '^views: ' $(BAD_VIEWS)/open.log
+	@grep -q "views: FAIL ddm.lef leaves [0-9.]* um2 of the block's TopMetal1 shapes without obstruction or pin" $(BAD_VIEWS)/open.log
+	@echo "bad-views: signal wire on TopMetal1, which the obstruction check does not draw"
+	@printf '%s\n' 'read_db $(BAD_VIEWS_ODB)' 'set wire [odb::dbWire_create [[ord::get_db_block] findNet out_valid]]' \
+		'set encoder [odb::dbWireEncoder]' '$$encoder begin $$wire' \
+		'$$encoder newPath [[[ord::get_db] getTech] findLayer TopMetal1] ROUTED' \
+		'$$encoder addPoint 100000 100000' '$$encoder addPoint 100000 200000' '$$encoder end' \
+		'write_db $(BAD_VIEWS)/wired.odb' > $(BAD_VIEWS)/wired.tcl
+	@$(OPENROAD) $(BAD_VIEWS)/wired.tcl > $(BAD_VIEWS)/wired_db.log 2>&1 || { cat $(BAD_VIEWS)/wired_db.log; exit 1; }
+	@! VIEWS_PARTS=abstract VIEWS_ODB=$(BAD_VIEWS)/wired.odb VIEWS_DIR=$(BAD_SDC)/views VIEWS_CORNERS=slow \
+		$(OPENROAD) flow/views_check.tcl > $(BAD_VIEWS)/wired.log 2>&1
+	@grep '^views: ' $(BAD_VIEWS)/wired.log
+	@grep -q 'views: FAIL 1 signal nets are wired on TopMetal1 (out_valid the first), which the obstruction check does not draw' \
+		$(BAD_VIEWS)/wired.log
 	@echo "bad-views: supply netlist without its first standard cell"
 	@awk '!done && /^ sg13g2_/ {skip = 1} skip {if (/\);$$/) {skip = 0; done = 1}; next} {print}' \
 		$(BAD_SDC)/views/ddm_pg.v > $(BAD_VIEWS)/netlist/ddm_pg.v
