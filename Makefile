@@ -304,6 +304,53 @@ bad-correlation:
 	@grep -v 'ahead_score\[23\]' $(CORR_CASE)/signoff/timing/func/slow_1p08V_125C/sta.tsv > $(BAD_CORR_VIEW)/sta.tsv
 	@$(call BAD_CORR_RUN,unmatched,FAIL setup endpoint u_resolver/ahead_score\[23\].*not in sign-off)
 
+# The global route's antenna estimate against the detailed route's check, net by net, with the flow's margin pass
+# repeated on the same guides. The case is an excerpt of eight flagged nets and runs without a routed database.
+.PHONY: antenna-gap antenna-gap-case bad-antenna-gap
+GAP_GRT_ODB ?= $(RESULTS)/5_1_grt.odb
+GAP_ROUTE_ODB ?= $(RESULTS)/5_2_route_main.odb
+GAP_LOG ?= $(REPORTS)/drt_antennas_main.log
+GAP_ROUTE_LOG ?= $(BUILD)/logs/ihp-sg13g2/ddm/base/5_2_route.log
+GAP_OUT ?= build/antenna_gap
+GAP_MARGIN ?= 30
+GAP_ENV = GAP_OUT=$(GAP_OUT) GAP_GRT_ODB=$(GAP_GRT_ODB) GAP_ROUTE_ODB=$(GAP_ROUTE_ODB) GAP_LAYERS=flow/grt_layers.tcl \
+	GAP_MARGIN=$(GAP_MARGIN)
+GAP_CASE := tests/cases/antenna_gap
+GAP_CASE_NETS := 8
+
+antenna-gap:
+	@for path in $(GAP_GRT_ODB) $(GAP_ROUTE_ODB) $(GAP_LOG) $(GAP_ROUTE_LOG); do \
+		test -f $$path || { echo "antenna-gap: FAIL $$path is missing"; exit 1; }; \
+	done
+	@rm -rf $(GAP_OUT) && mkdir -p $(GAP_OUT)
+	scripts/antenna_gap nets --log $(GAP_LOG) --route-log $(GAP_ROUTE_LOG) --out $(GAP_OUT)/nets.txt
+	$(GAP_ENV) GAP_STEP=estimate $(OPENROAD) scripts/antenna_gap.tcl
+	$(GAP_ENV) GAP_STEP=route $(OPENROAD) scripts/antenna_gap.tcl
+	set -o pipefail; $(GAP_ENV) GAP_STEP=margin $(OPENROAD) scripts/antenna_gap.tcl | tee $(GAP_OUT)/margin_session.log
+	scripts/antenna_gap compare --log $(GAP_LOG) --route-log $(GAP_ROUTE_LOG) --dir $(GAP_OUT) --margin $(GAP_MARGIN) \
+		--population --summary $(GAP_OUT)/antenna_gap.txt
+
+antenna-gap-case:
+	@mkdir -p $(BAD)
+	scripts/antenna_gap compare --log $(GAP_CASE)/drt_antennas_main.log --dir $(GAP_CASE) --violated-nets $(GAP_CASE_NETS) \
+		--margin $(GAP_MARGIN) --population --summary build/ci/antenna_gap_case.txt
+
+# A report cut inside a record, a line that is no part of the report and a report short of one net must each fail it.
+BAD_GAP := $(BAD)/antenna_gap
+BAD_GAP_RUN = scripts/antenna_gap compare --log $(BAD_GAP)/drt_antennas_main.log --dir $(BAD_GAP) \
+	--violated-nets $(GAP_CASE_NETS) --summary $(BAD_GAP)/$(1).txt > $(BAD_GAP)/$(1).log 2>&1; status=$$?; \
+	cat $(BAD_GAP)/$(1).log; test $$status -ne 0 && grep -q '$(2)' $(BAD_GAP)/$(1).log
+
+bad-antenna-gap:
+	@rm -rf $(BAD_GAP) && mkdir -p $(BAD) && cp -r $(GAP_CASE) $(BAD_GAP)
+	@head -n -3 $(GAP_CASE)/drt_antennas_main.log > $(BAD_GAP)/drt_antennas_main.log
+	@$(call BAD_GAP_RUN,truncated,FAIL .*drt_antennas_main.log:[0-9]*: .* ends before its ratios)
+	@sed '5a [WARNING ANT-0013] No THICKNESS is provided for layer Metal2.' $(GAP_CASE)/drt_antennas_main.log \
+		> $(BAD_GAP)/drt_antennas_main.log
+	@$(call BAD_GAP_RUN,unparsed,FAIL .*drt_antennas_main.log:6: unparsed line)
+	@awk '/^Net: / { count++ } count < $(GAP_CASE_NETS)' $(GAP_CASE)/drt_antennas_main.log > $(BAD_GAP)/drt_antennas_main.log
+	@$(call BAD_GAP_RUN,short,FAIL .*7 violated nets, the router counted 8)
+
 # the whole flow to GDS, the hand-off views, the project's own checks and the sign-off command
 signoff: gds
 	$(MAKE) --no-print-directory views
@@ -341,7 +388,9 @@ CI_STEPS := \
 	bad-unit-input:bad-unit-input \
 	bad-snapshot:bad-snapshot \
 	correlation-case:correlation-case \
-	bad-correlation:bad-correlation
+	bad-correlation:bad-correlation \
+	antenna-gap-case:antenna-gap-case \
+	bad-antenna-gap:bad-antenna-gap
 
 signoff-lock:
 	signoff lock
