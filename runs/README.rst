@@ -195,3 +195,12 @@ Each row is a run that reached a stage and decided something. Slack is at the sl
      - 0
      - 0 after the main route; 118 after the antenna round, 54 antenna nets
      - 49.3% utilization for the placer (``a1a1d88``)
+   * - ``21-antenna-estimate.rst``
+     - route of ``a1a1d88``
+     - antenna check, global route against detailed route
+     -
+     -
+     -
+     -
+     - 393 antenna nets after the main route, 0 in the estimate's margin pass
+     -
