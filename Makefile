@@ -39,7 +39,7 @@ SYNTH_KEY := $(shell echo $(SETUP_KEY) $(call hash,design.json $(RTL_FILES) flow
 FLOORPLAN_KEY := $(shell echo $(SYNTH_KEY) $(call hash,flow/floorplan.tcl flow/pins.tcl flow/scan_replace.tcl flow/dft_config.tcl flow/macros.tcl flow/tracks.tcl flow/fastroute.tcl flow/pdn.tcl flow/tapcell.tcl) | sha256sum | cut -c1-16)
 PLACE_KEY := $(shell echo $(FLOORPLAN_KEY) $(call hash,flow/post_global_place.tcl flow/read_capture.tcl flow/macro_inputs.tcl flow/place_ties.tcl flow/scan_stitch.tcl flow/place_post.tcl) | sha256sum | cut -c1-16)
 CTS_KEY := $(shell echo $(PLACE_KEY) $(call hash,flow/post_cts.tcl) | sha256sum | cut -c1-16)
-GRT_KEY := $(shell echo $(CTS_KEY) $(call hash,flow/grt_layers.tcl flow/fastroute.tcl flow/grt_antennas.tcl) | sha256sum | cut -c1-16)
+GRT_KEY := $(shell echo $(CTS_KEY) $(call hash,flow/grt_timing.tcl flow/grt_layers.tcl flow/fastroute.tcl flow/grt_antennas.tcl) | sha256sum | cut -c1-16)
 ROUTE_KEY := $(shell echo $(GRT_KEY) $(DRT_PASSES) $(DRT_THREADS) $(DRT_ANTENNA_PASSES) $(call hash,flow/drt_antennas.tcl) | sha256sum | cut -c1-16)
 ECO_KEY := $(shell echo $(ROUTE_KEY) $(call hash,flow/eco.tcl flow/grt_layers.tcl flow/fastroute.tcl constraints/*.sdc) repair-$(ECO_REPAIR)-$(ECO_SETUP_MARGIN)-$(ECO_HOLD_MARGIN)-$(ECO_ANTENNA_PASSES)-$(ECO_DRT_PASSES) | sha256sum | cut -c1-16)
 GDS_KEY := $(shell echo $(ECO_KEY) | sha256sum | cut -c1-16)
@@ -75,7 +75,7 @@ cts: place
 	scripts/check_withdrawn $(RESULTS)/4_cts.odb
 
 grt: cts
-	@PRE_GLOBAL_ROUTE_TCL=$(ROOT)/flow/grt_layers.tcl POST_GLOBAL_ROUTE_TCL=$(ROOT)/flow/grt_antennas.tcl \
+	@PRE_GLOBAL_ROUTE_TCL=$(ROOT)/flow/grt_timing.tcl POST_GLOBAL_ROUTE_TCL=$(ROOT)/flow/grt_antennas.tcl \
 		$(STAGE) grt $(GRT_KEY) $(FLOW) do-5_1_grt
 	scripts/check_withdrawn $(RESULTS)/5_1_grt.odb
 
@@ -127,6 +127,23 @@ bad-density:
 	@mkdir -p $(BAD)
 	@$(MAKE) --no-print-directory density DENSITY_MAX=0.30 > $(BAD)/density.log 2>&1; status=$$?; tail -n 3 $(BAD)/density.log; \
 		test $$status -ne 0 && grep -q 'density: FAIL .* squares above 30%' $(BAD)/density.log
+
+# Timing of the global route on sign-off's corner scale, one corner per session. On a database without global
+# routes it must fail.
+GRT_ODB ?= $(RESULTS)/5_1_grt.odb
+GRT_OUT ?= $(REPORTS)/grt_timing
+GRT_ENV = GRT_ODB=$(GRT_ODB) GRT_PLATFORM=$(PLATFORM_DIR) GRT_SDC=constraints/ddm_func.sdc GRT_OUT=$(GRT_OUT)
+
+report-grt:
+	@set -o pipefail; for corner in slow fast; do \
+		$(GRT_ENV) GRT_CORNER=$$corner $(OPENROAD) scripts/grt_timing.tcl | grep -v '^\[' || exit 1; \
+	done
+
+bad-report-grt:
+	@mkdir -p $(BAD)
+	@$(MAKE) --no-print-directory report-grt GRT_ODB=$(PLACED_ODB) GRT_OUT=$(BAD)/grt_timing > $(BAD)/report_grt.log 2>&1; \
+		status=$$?; grep "report-grt: FAIL" $(BAD)/report_grt.log; \
+		test $$status -ne 0 && grep -q 'report-grt: FAIL .*3_place.odb has no global routes' $(BAD)/report_grt.log
 
 report-place:
 	DDM_ODB=$(PLACED_ODB) DDM_SDC=constraints/ddm_func.sdc DDM_PLATFORM=$(PLATFORM_DIR) \
@@ -383,6 +400,7 @@ CI_STEPS := \
 	bad-routing:bad-routing \
 	bad-views:bad-views \
 	bad-density:bad-density \
+	bad-report-grt:bad-report-grt \
 	bad-bench:bad-bench \
 	bad-unit-gate-info:bad-unit-gate-info \
 	bad-unit-input:bad-unit-input \

@@ -158,7 +158,9 @@ if {$step eq "repair"} {
 
         # repair slew, capacitance and fanout, then setup, then hold
         repair_design -verbose
-        repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -verbose
+        # Keep the route's buffers. On the route of a1a1d88, removing 16 of them merged loads into resolver nets of up
+        # to 27 pins and 960 um, which the rerouted block drove at 0.9 pF (runs/22).
+        repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_buffer_removal -verbose
         repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
         detailed_placement
         check_placement
