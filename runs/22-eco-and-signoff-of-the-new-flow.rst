@@ -68,6 +68,33 @@ The first route step stopped in its antenna round with ``DRT-0352`` (input route
    * - after (fresh extraction, sign-off's scale)
      - setup -7.524 ns, TNS -822.904 (slow); hold 0.029 ns (fast), 0.141 ns (slow)
 
+Sign-off after the ECO
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` in the same clone after the ECO (``signoff run signoff/ddm.toml --record -j 12``, 1,694 s), which wrote ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   FAIL  antenna      0 of 1 items passed
+         fail nets: 11 nets break an antenna rule: rd_data[66] on Metal3 at u_extract/_08704_/A0 (ratio 226.28, at most 200.00), ...
+   OPEN  electrical   6 of 19 items passed
+         fail slew/func/slow_1p08V_125C: 1182 pins over; worst u_resolver/_67138_/A1 9.473 ns (at most 2.507)
+         fail capacitance/func/slow_1p08V_125C: 280 pins over; worst fanout58892/X 1300 fF (at most 300)
+   OPEN  slack        40 of 42 items passed
+         fail setup/func/slow_1p08V_125C: -7.5236 ns (at least 0), u_resolver/read_column[31]$_DFF_P_/Q to u_resolver/ahead_score[33]$_DFF_P_/D; 470 of 30014 endpoints miss, by 822.9 ns in all
+         fail setup/func/typ_1p20V_25C: -1.0041 ns (at least 0), ...; 19 of 30014 endpoints miss, by 8.802 ns in all
+   FAIL  clocks       16 of 17 items passed
+         fail pending/*: nothing fails under the pending row ddm:clocks: remove the row
+   FAIL  routing      6 of 7 items passed
+         fail pending/*: nothing fails under the pending row ddm:routing: remove the row
+   FAIL  drc          3 of 4 items passed
+         fail pending/*: nothing fails under the pending row ddm:drc: remove the row
+   FAIL  lvs          11 of 12 items passed
+         fail pending/*: nothing fails under the pending row ddm:lvs: remove the row
+   SIGNOFF FAIL ddm (not signed off): 22 passed; failed: routing, antenna, drc, lvs, clocks; open: slack, electrical
+
+Routing, DRC, LVS and clocks pass on this block: every item but the pending row, which no longer covers a miss. It is the first routed block of the project with no router violation, no DRC of the main rules and a clean LVS. Their rows and the clocks row are removed from ``signoff/pending``, and an antenna row is added. Hold passes at every corner (+0.029 ns).
+
 Why setup got worse
 ~~~~~~~~~~~~~~~~~~~
 
