@@ -22,34 +22,11 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # Time what sign-off times. Sign-off reads the same extraction with its capacitance scaled by 1.12 at the slow
 # corner and by 0.88 at the fast one, which took the worst setup of one routed block from -1.373 ns here to
-# -2.225 ns there (runs/19). The wire estimates of the nets that the repair rebuilds are scaled alike.
+# -2.225 ns there (runs/19). The wire estimates of the nets that the repair rebuilds are scaled alike, by the hook
+# that global routing reads, which sets its layers too. The repair margins it sets are left unused here.
 set corner_scale {slow 1.12 fast 0.88}
-
-proc source_scaled_rc {path} {
-    set handle [open $path]
-    set lines [split [read $handle] "\n"]
-    close $handle
-    foreach line $lines {
-        if {![regexp {^\s*(set_layer_rc|set_wire_rc)\s+(.*)$} $line -> command arguments]} continue
-        foreach {corner scale} $::corner_scale {
-            set scaled {}
-            set next_is_capacitance 0
-            foreach word $arguments {
-                if {$next_is_capacitance} {
-                    set word [expr {$word * $scale}]
-                    set next_is_capacitance 0
-                }
-                if {$word eq "-capacitance"} {
-                    set next_is_capacitance 1
-                }
-                lappend scaled $word
-            }
-            $command -corner $corner {*}$scaled
-        }
-    }
-}
-
-source_scaled_rc $platform/setRC.tcl
+set ::env(PLATFORM_DIR) $platform
+source [file join [file dirname [info script]] grt_timing.tcl]
 
 # write one copy of a SPEF for each corner with its capacitance unit scaled
 proc write_corner_spefs {spef} {
