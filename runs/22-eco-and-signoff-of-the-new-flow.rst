@@ -109,7 +109,7 @@ Timing repair at global routing on sign-off's scale
 
 ``flow/grt_timing.tcl`` is the hook before global routing. It sets the layers as before, scales the capacitance of the flow's rules per corner as sign-off does (1.12 slow, 0.88 fast), and gives the flow's repair after global routing a setup margin of 0.3 ns and slew and capacitance margins of 30% and 20%. The route of ``a1a1d88`` had met setup at global routing on the flow's own rules and missed it by 1.784 ns in sign-off, on stages that drove 0.23 to 0.37 pF at 1.9 to 2.9 ns slew, so the slews must stay well inside the limit before the router lengthens the nets.
 
-``make report-grt`` (``scripts/grt_timing.tcl``) times a global route on sign-off's scale, one corner per session, and ``make bad-report-grt`` shows it failing on the placed database, which has no global routes. Both global routes, from the same placement and clock tree:
+``make report-grt`` (``scripts/grt_timing.tcl``) times a global route on sign-off's scale, one corner per session, and ``make bad-report-grt`` shows it failing on the placed database, which has no global routes. The new global route ran as ``make grt`` in a clone of ``7b07f87`` with the hook and its Makefile line as committed in ``9731916`` (the same stage keys), on a copy of the build folder of ``a1a1d88`` up to the clock tree. Both global routes, from the same placement and clock tree:
 
 .. list-table::
    :header-rows: 1
@@ -133,9 +133,20 @@ Timing repair at global routing on sign-off's scale
      - 0
      - 0
 
-The repair inserted 264 buffers in 279 nets and sized 142 cells for the margins, then 75 buffers and 158 sized cells for setup, and 8 hold buffers. Global routing's antenna repair placed 1,258 diodes, and its margin pass found no net. The seven slew violators are spectra macro inputs (``A_ADDR``, ``A_CLK``) at 0.61 to 1.02 ns against 0.60 ns. The route of this global route was started at 10 threads.
+The repair inserted 264 buffers in 279 nets and sized 142 cells for the margins, then 75 buffers and 158 sized cells for setup, and 8 hold buffers. Global routing's antenna repair placed 1,258 diodes, and its margin pass found no net. The seven slew violators are spectra macro inputs (``A_ADDR``, ``A_CLK``) at 0.61 to 1.02 ns against 0.60 ns. 
+
+Route of the new global route
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make route`` at 10 threads from that global route: the main route left 96 violations after its passes (104,341 after pass 0, 8,194 after pass 3, 252 after pass 10), and the router's check found 414 antenna nets, for which the round placed 807 diodes. The main route (``5_2_route_main.odb``) was extracted and timed by the ECO stage's extract and repair sessions of ``ff5e578`` with ``ECO_REPAIR=0``, in a work folder of their own, while the antenna round went on:
+
+.. code-block:: text
+
+   eco: before: setup -1.743 ns (TNS -42.117, slow), hold 0.005 ns (fast), hold 0.131 ns (slow)
+
+TNS is a third of the old route's (-115.171), but the worst path is as far out as before: ``u_resolver/read_column[48]`` to ``ahead_score[60]``, through an ``inv_1`` driving 0.315 pF at 1.6 ns and a ``nor4_2`` driving one buffer over 0.186 pF at 2.46 ns. The global route had timed this path with margin, so the margins do not carry the gap from the global route's estimate to the extraction on these stages. Each is a weak gate on a long single wire, which needs a buffer near the driver (a wire length bound in the repair) rather than a larger margin.
 
 Not checked
 -----------
 
-The route of the new global route, its ECO, GDS and sign-off. How far the new margins carry through detailed routing is not known until that route is extracted. The ECO's global route still does not see the routed wires of other nets.
+The antenna round of the new route, its ECO, GDS and sign-off, and its slew and capacitance after routing. The ECO's global route still does not see the routed wires of other nets.

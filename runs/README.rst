@@ -207,7 +207,7 @@ Each row is a run that reached a stage and decided something. Slack is at the sl
    * - ``22-eco-and-signoff-of-the-new-flow.rst``
      - route of ``a1a1d88``; ECO of ``5fa87fe``; global route of ``flow/grt_timing.tcl``
      - sign-off as routed, ECO, sign-off after the ECO, global route with sign-off's scale
-     - -1.784 sign-off as routed; -7.524 after the ECO; +0.189 at the new global route (sign-off's scale)
+     - -1.784 sign-off as routed; -7.524 after the ECO; +0.189 at the new global route and -1.743 after its main route (sign-off's scale)
      - -115.2; -822.9; 0.000
      - +0.000449; +0.029; +0.032
      - 0 at the new global route
