@@ -12,11 +12,11 @@ OPENROAD := openroad -no_init -no_splash -threads 4 -exit
 FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(ROOT)/$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR)
 
-# Detailed routing stops after twelve passes at 10 threads, so that a run fits in a working day, followed by one round
+# Detailed routing stops after twelve passes at 12 threads, so that a run fits in a working day, followed by one round
 # of antenna repair with eight passes of its own (flow/drt_antennas.tcl; diodes with a margin are placed at global
 # routing, flow/grt_antennas.tcl). Whatever the passes leave is reported by the router and judged by the sign-off decks.
 DRT_PASSES := 12
-DRT_THREADS := 10
+DRT_THREADS := 12
 DRT_ANTENNA_PASSES := 8
 
 # Timing repair after routing: repair_design, then setup and hold repair, then an incremental route. The stage times
@@ -29,6 +29,7 @@ ECO_HOLD_MARGIN := 0.03
 # get more passes than the main route so that they end clean.
 ECO_DRT_PASSES := 20
 ECO_ANTENNA_PASSES := 20
+ECO_ANTENNA_ROUNDS := 3
 
 # stage keys
 hash = $(shell cat $(1) /dev/null | sha256sum | cut -c1-16)
@@ -39,9 +40,9 @@ SYNTH_KEY := $(shell echo $(SETUP_KEY) $(call hash,design.json $(RTL_FILES) flow
 FLOORPLAN_KEY := $(shell echo $(SYNTH_KEY) $(call hash,flow/floorplan.tcl flow/pins.tcl flow/scan_replace.tcl flow/dft_config.tcl flow/macros.tcl flow/tracks.tcl flow/fastroute.tcl flow/pdn.tcl flow/tapcell.tcl) | sha256sum | cut -c1-16)
 PLACE_KEY := $(shell echo $(FLOORPLAN_KEY) $(call hash,flow/post_global_place.tcl flow/read_capture.tcl flow/macro_inputs.tcl flow/place_ties.tcl flow/scan_stitch.tcl flow/place_post.tcl) | sha256sum | cut -c1-16)
 CTS_KEY := $(shell echo $(PLACE_KEY) $(call hash,flow/post_cts.tcl) | sha256sum | cut -c1-16)
-GRT_KEY := $(shell echo $(CTS_KEY) $(call hash,flow/grt_timing.tcl flow/grt_layers.tcl flow/fastroute.tcl flow/grt_antennas.tcl) | sha256sum | cut -c1-16)
+GRT_KEY := $(shell echo $(CTS_KEY) $(call hash,flow/grt_timing.tcl flow/scale_rc.tcl flow/grt_layers.tcl flow/fastroute.tcl flow/grt_antennas.tcl) | sha256sum | cut -c1-16)
 ROUTE_KEY := $(shell echo $(GRT_KEY) $(DRT_PASSES) $(DRT_THREADS) $(DRT_ANTENNA_PASSES) $(call hash,flow/drt_antennas.tcl) | sha256sum | cut -c1-16)
-ECO_KEY := $(shell echo $(ROUTE_KEY) $(call hash,flow/eco.tcl flow/grt_layers.tcl flow/fastroute.tcl constraints/*.sdc) repair-$(ECO_REPAIR)-$(ECO_SETUP_MARGIN)-$(ECO_HOLD_MARGIN)-$(ECO_ANTENNA_PASSES)-$(ECO_DRT_PASSES) | sha256sum | cut -c1-16)
+ECO_KEY := $(shell echo $(ROUTE_KEY) $(call hash,flow/eco.tcl flow/grt_layers.tcl flow/fastroute.tcl constraints/*.sdc) repair-$(ECO_REPAIR)-$(ECO_SETUP_MARGIN)-$(ECO_HOLD_MARGIN)-$(ECO_ANTENNA_PASSES)-$(ECO_ANTENNA_ROUNDS)-$(ECO_DRT_PASSES) | sha256sum | cut -c1-16)
 GDS_KEY := $(shell echo $(ECO_KEY) | sha256sum | cut -c1-16)
 STAGE := bash flow/stage.sh
 
@@ -89,7 +90,7 @@ route: grt
 ECO := ECO_PLATFORM=$(PLATFORM_DIR) ECO_IN=$(RESULTS)/5_route.odb ECO_OUT=$(RESULTS)/6_1_fill.odb \
 	ECO_WORK=$(REPORTS)/eco ECO_SDC=constraints/ddm_func.sdc ECO_LAYERS=flow/grt_layers.tcl \
 	ECO_RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-	ECO_DRT_PASSES=$(ECO_DRT_PASSES) ECO_ANTENNA_PASSES=$(ECO_ANTENNA_PASSES) ECO_FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" ECO_REPAIR=$(ECO_REPAIR) \
+	ECO_DRT_PASSES=$(ECO_DRT_PASSES) ECO_ANTENNA_PASSES=$(ECO_ANTENNA_PASSES) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) ECO_FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" ECO_REPAIR=$(ECO_REPAIR) \
 	MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5
 
 eco: route

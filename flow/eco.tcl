@@ -194,10 +194,14 @@ detailed_route -output_drc $work/eco_drc.rpt -output_maze $work/maze.log -verbos
     -droute_end_iter $::env(ECO_DRT_PASSES)
 write_db $work/routed.odb
 
-# Repair the antenna misses of the new routes, and route once more with a bound of its own. The repair must allow
-# the global route's congestion too, or the detailed router refuses the guides (DRT-0352).
-if {[repair_antennas -iterations 1 -allow_congestion]} {
-    detailed_route -output_drc $work/eco_antenna_drc.rpt -output_maze $work/maze_antenna.log -verbose 1 \
+# Repair the antenna misses of the new routes, and route again with a bound of its own, for up to
+# ECO_ANTENNA_ROUNDS rounds. One round left 11 nets on the route of a1a1d88 (runs/22), and each round starts from a
+# clean route, so it ends in a few passes. The repair must allow the global route's congestion too, or the detailed
+# router refuses the guides (DRT-0352).
+for {set round 1} {$round <= $::env(ECO_ANTENNA_ROUNDS)} {incr round} {
+    if {![repair_antennas -iterations 1 -allow_congestion]} break
+    puts "eco: antenna round $round"
+    detailed_route -output_drc $work/eco_antenna_drc_$round.rpt -output_maze $work/maze_antenna_$round.log -verbose 1 \
         -droute_end_iter $::env(ECO_ANTENNA_PASSES)
 }
 check_antennas -report_file $work/eco_antennas.log

@@ -1,9 +1,7 @@
 # Antenna repair with a margin, after the flow's own repair at global routing
 #
-# The detailed router's wires are longer than the global route's, so after the flow's repair (no margin) the routed
-# block still broke the antenna rule on 581 nets. Each repair round after detailed routing then moved cells and reran
-# the router, which took the violations from 5,227 back to 17,176 over four rounds (runs/14). Diodes for nets within
-# 30% of the limit, placed here, are routed in the main detailed route instead.
+# The margin scales the partial rules alone. On this kit those are the cuts' rule of 20, while the metals have only
+# the cumulative rule, which the detailed route breaks and this pass checks at its limit (runs/21).
 repair_antennas -ratio_margin 30 -iterations 3
 check_placement
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas_margin.log

@@ -32,24 +32,8 @@ foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist} 
 
 # scale the flow's capacitance as sign-off scales its extraction
 set scale [dict get $scales $corner]
-set handle [open $platform/setRC.tcl]
-foreach line [split [read $handle] "\n"] {
-    if {![regexp {^\s*(set_layer_rc|set_wire_rc)\s+(.*)$} $line -> command arguments]} continue
-    set scaled {}
-    set next_is_capacitance 0
-    foreach word $arguments {
-        if {$next_is_capacitance} {
-            set word [expr {$word * $scale}]
-            set next_is_capacitance 0
-        }
-        if {$word eq "-capacitance"} {
-            set next_is_capacitance 1
-        }
-        lappend scaled $word
-    }
-    $command {*}$scaled
-}
-close $handle
+source [file join [file dirname [info script]] .. flow scale_rc.tcl]
+ddm_scale_rc $platform/setRC.tcl [list "" $scale]
 
 # estimate from the guides, then read the constraints
 set ::env(MIN_ROUTING_LAYER) Metal2
