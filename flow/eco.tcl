@@ -113,6 +113,68 @@ proc unrouted_nets {} {
     return $count
 }
 
+# routed length of a net's wire, in um
+proc wire_length {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { return 0 }
+    set path [odb::dbWirePath]
+    set shape [odb::dbWirePathShape]
+    set iterator [odb::dbWirePathItr]
+    $iterator begin $wire
+    set total 0
+    while {[$iterator getNextPath $path]} {
+        while {[$iterator getNextShape $shape]} {
+            set segment [odb::dbWirePathShape_shape_get $shape]
+            if {[$segment isVia]} continue
+            set box [$segment getBox]
+            incr total [expr {abs([$box dx] - [$box dy])}]
+        }
+    }
+    return [expr {$total / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+}
+
+# guide length of a net, in um; each guide box is one gcell wide
+proc guide_length {net} {
+    set total 0
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        incr total [expr {abs([$box dx] - [$box dy])}]
+    }
+    return [expr {$total / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+}
+
+# Compare the rebuilt nets with the lengths their wires had before the repair, so that the record can tell a
+# detour of the global route from one of the detailed route. The route of a1a1d88 rebuilt 226 nets at more than
+# one and a half times their capacitance (runs/22).
+proc compare_lengths {label measure} {
+    set path $::work/dropped_lengths.txt
+    if {![file readable $path]} {
+        utl::error FLW 943 "$path is missing"
+    }
+    set handle [open $path]
+    set before 0.0
+    set after 0.0
+    set nets 0
+    set longer 0
+    foreach line [split [string trim [read $handle]] "\n"] {
+        if {$line eq ""} continue
+        if {[llength $line] != 2} {
+            utl::error FLW 944 "$path: unparsed line '$line'"
+        }
+        lassign $line name length
+        set net [[ord::get_db_block] findNet $name]
+        if {$net eq "NULL" || $length <= 0} continue
+        set now [$measure $net]
+        set before [expr {$before + $length}]
+        set after [expr {$after + $now}]
+        incr nets
+        if {$now > 1.5 * $length} { incr longer }
+    }
+    close $handle
+    puts [format "eco: %s: %d rebuilt nets, %.0f um before, %.0f um now (%.2fx), %d of them over 1.5x" \
+        $label $nets $before $after [expr {$nets ? $after / $before : 0}] $longer]
+}
+
 if {$step eq "repair"} {
     # The nets that the repair rebuilds have no extraction. Placement estimates with the scaled layer RC stand for
     # them, and the extraction replaces the estimates of every other net.
@@ -124,6 +186,7 @@ if {$step eq "repair"} {
     report_checks -path_delay min -corner fast -group_path_count 20 -format end > $work/before_hold.txt
 
     remove_fillers
+    file delete $work/dropped_lengths.txt
     set needs_eco [expr {[sta::worst_slack -max -corner slow] < $::env(ECO_SETUP_MARGIN) ||
                          [sta::worst_slack -min -corner fast] < $::env(ECO_HOLD_MARGIN)}]
     if {!$needs_eco} {
@@ -166,13 +229,17 @@ if {$step eq "repair"} {
             if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} { dict set touched $name 1 }
         }
         set destroyed 0
+        set lengths [open $work/dropped_lengths.txt w]
         foreach name [dict keys $touched] {
-            set wire [[$block findNet $name] getWire]
+            set net [$block findNet $name]
+            set wire [$net getWire]
             if {$wire ne "NULL"} {
+                puts $lengths [list $name [wire_length $net]]
                 odb::dbWire_destroy $wire
                 incr destroyed
             }
         }
+        close $lengths
         puts "eco: [llength $moved] cells new, moved or resized, [dict size $touched] nets touched, $destroyed wires removed"
     }
     write_db $work/repaired.odb
@@ -189,9 +256,13 @@ if {$unrouted > 0} {
     # incremental mode instead ran for hours on such a block and once stopped in its maze router (GRT-0183). The
     # route is allowed to end with overflow, because the detailed router reads the other nets' real wires.
     global_route -allow_congestion -congestion_iterations 30 -congestion_report_file $work/congestion_eco.rpt -verbose
+    compare_lengths "global route" guide_length
 }
 detailed_route -output_drc $work/eco_drc.rpt -output_maze $work/maze.log -verbose 1 \
     -droute_end_iter $::env(ECO_DRT_PASSES)
+if {$unrouted > 0} {
+    compare_lengths "detailed route" wire_length
+}
 write_db $work/routed.odb
 
 # Repair the antenna misses of the new routes, and route again with a bound of its own, for up to
