@@ -117,6 +117,30 @@ The engine reads a record's four bins in the four cycles after its header, and t
 
 The throughput is one range gate every 128 cycles with up to eight targets, which is 40 output words in 128 cycles. The workload run of the testbench measures it as ``gate_cycles``, ``targets_per_gate`` and ``latency_cycles``.
 
+The read-port build of the testbench (``make read-port``) checks this timeline in the full block. It compares every read request of the spectra buffer, its grant and its returned word with the reference model in every cycle, and the cycle of each gate's first header. A read or a header moved by one cycle fails it (``make bad-bench``). The figures below come from ``make ci`` on a clean clone of ``15ed508``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Read requests compared (granted, refused)
+     - Gates with the first header compared
+     - Latency to the first header
+   * - ``workload``
+     - 1,078 (800, 278)
+     - 25 of 25
+     - 145 to 145 cycles
+   * - ``backpressure``
+     - 464 (400, 64)
+     - 23 of 25
+     - 145 to 2,076 cycles
+   * - ``stall``
+     - 574 (448, 126)
+     - 14 of 14
+     - 145 to 372 cycles
+
+Under backpressure and input stalls the latency grows by the cycles that the sink or the source withholds, and the model's cycles grow with it. In the backpressure run, 23 of the 25 gates of the stimulus sent a first header, and each of those was compared.
+
 Memories
 ========
 
