@@ -134,10 +134,21 @@ ECO stage
      - the 353 rebuilt nets' guides are 1.44 times their old wires (96,950 to 139,925 um), 141 of them over 1.5 times
      -
    * - detailed route, violations by pass
-     - 12,237, 3,986, 3,792, 526, 332, 267, 240, 228, 215, 215, 206, 105, 101, 99, ...
+     - 12,237, 3,986, 3,792, 526, 332, 267, 240, 228, 215, 215, 206, 105, 101, 99, 40, 21, 21, 21, 21, 21 (20 passes)
      - 2,298, 2,298, 2,300, 253, 226, 224, 215, 199, 192, 185, 170, then stopped
+   * - detailed route of the rebuilt nets
+     - 1.35 times their old wires (130,582 um), 96 of them over 1.5 times
+     -
+   * - timing of ``routed.odb`` (sign-off's scale)
+     - setup -4.446 ns (TNS -221.586, slow), hold +0.027 ns (fast)
+     -
+   * - antenna round 1
+     - 19 diodes; 600 violations after its first pass, 28 after its fourth and still 28 after its seventh, then stopped
+     -
 
-The stage is far smaller than on the route of ``runs/22`` (656 buffers on 590 nets and 2,939 rerouted nets there), because its repair found no slew violation and only 6 capacitance violations on the extracted route. The detailed routes of both clones stall on the resolver patch above. The clone without repair was stopped after its eleventh pass to give its threads to the other two runs, since it could not change the timing and was no nearer to a clean route.
+The timing of ``routed.odb`` was read by the ECO's extract and repair sessions with ``ECO_REPAIR=0`` on a copy, while the antenna round ran. The repair that estimated +0.101 ns ends at -4.446 ns once its nets are rerouted, on ``u_resolver/ahead_score`` and ``ahead_owner`` (the ``runs/22`` ECO went from -1.784 to -7.524 ns the same way). So the committed ECO makes this route worse, and the run was stopped at 02:51 in its first antenna round, before the GDS and sign-off.
+
+The stage is far smaller than on the route of ``runs/22`` (656 buffers on 590 nets and 2,939 rerouted nets there), because its repair found no slew violation and only 6 capacitance violations on the extracted route. The detailed routes of both clones stall on the resolver patch above. The report of the last pass with repair (``eco_drc.rpt``) holds 14 records, where the router counted 21. They are 13 on Metal2 and one on Metal3, all within x 900 to 908 um and y 1,448 to 1,455 um, between ``bin_score`` nets of the resolver and the nets of its ``a22oi_1``, ``nand4_1`` and ``nor4_1`` cells there (``_67744_``, ``_67587_``, ``_67586_``, ``_67601_``). Those rows hold few cells, so the cause is pin access to pin-dense cells under the ``bin_score`` wiring, not cell density. The clone without repair was stopped after its eleventh pass to give its threads to the other two runs, since it could not change the timing and was no nearer to a clean route.
 
 Why the rebuilt nets grow
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -156,4 +167,4 @@ The guides are now shorter than the old wires, as they should be where repeaters
 Not checked
 -----------
 
-At the time of this record the ECO's detailed route with repair stood at 21 violations after its eighteenth pass, and its antenna rounds, GDS, views and sign-off had not run. The plan step's detailed route, from the same ``repaired.odb`` at four threads, stood at 230 after its tenth pass. The plan step is not in the committed flow, so the clean-checkout run keeps the flow of ``a6a29a5``. The density rise at the west and north edges after placement was not examined.
+Release 1.0 was not made: the clean-checkout run was stopped in its ECO, so it wrote no GDS, views or sign-off record, and ``runs/signoff.csv`` is still that of ``runs/22``. The plan step's detailed route, from the same ``repaired.odb`` at four threads, was still running at this record. The plan step is not in the committed flow. The density rise at the west and north edges after placement was not examined.
