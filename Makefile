@@ -30,6 +30,8 @@ ECO_HOLD_MARGIN := 0.03
 ECO_DRT_PASSES := 20
 ECO_ANTENNA_PASSES := 20
 ECO_ANTENNA_ROUNDS := 3
+# Plan the rebuilt nets by a global route of the whole block without wires (flow/eco.tcl, runs/23).
+ECO_PLAN := 1
 
 # stage keys
 hash = $(shell cat $(1) /dev/null | sha256sum | cut -c1-16)
@@ -42,7 +44,7 @@ PLACE_KEY := $(shell echo $(FLOORPLAN_KEY) $(call hash,flow/post_global_place.tc
 CTS_KEY := $(shell echo $(PLACE_KEY) $(call hash,flow/post_cts.tcl) | sha256sum | cut -c1-16)
 GRT_KEY := $(shell echo $(CTS_KEY) $(call hash,flow/grt_timing.tcl flow/scale_rc.tcl flow/grt_layers.tcl flow/fastroute.tcl flow/grt_antennas.tcl) | sha256sum | cut -c1-16)
 ROUTE_KEY := $(shell echo $(GRT_KEY) $(DRT_PASSES) $(DRT_THREADS) $(DRT_ANTENNA_PASSES) $(call hash,flow/drt_antennas.tcl) | sha256sum | cut -c1-16)
-ECO_KEY := $(shell echo $(ROUTE_KEY) $(call hash,flow/eco.tcl flow/grt_layers.tcl flow/fastroute.tcl constraints/*.sdc) repair-$(ECO_REPAIR)-$(ECO_SETUP_MARGIN)-$(ECO_HOLD_MARGIN)-$(ECO_ANTENNA_PASSES)-$(ECO_ANTENNA_ROUNDS)-$(ECO_DRT_PASSES) | sha256sum | cut -c1-16)
+ECO_KEY := $(shell echo $(ROUTE_KEY) $(call hash,flow/eco.tcl flow/grt_layers.tcl flow/fastroute.tcl constraints/*.sdc) repair-$(ECO_REPAIR)-$(ECO_SETUP_MARGIN)-$(ECO_HOLD_MARGIN)-$(ECO_ANTENNA_PASSES)-$(ECO_ANTENNA_ROUNDS)-$(ECO_DRT_PASSES)-plan-$(ECO_PLAN) | sha256sum | cut -c1-16)
 GDS_KEY := $(shell echo $(ECO_KEY) | sha256sum | cut -c1-16)
 STAGE := bash flow/stage.sh
 
@@ -90,12 +92,13 @@ route: grt
 ECO := ECO_PLATFORM=$(PLATFORM_DIR) ECO_IN=$(RESULTS)/5_route.odb ECO_OUT=$(RESULTS)/6_1_fill.odb \
 	ECO_WORK=$(REPORTS)/eco ECO_SDC=constraints/ddm_func.sdc ECO_LAYERS=flow/grt_layers.tcl \
 	ECO_RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-	ECO_DRT_PASSES=$(ECO_DRT_PASSES) ECO_ANTENNA_PASSES=$(ECO_ANTENNA_PASSES) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) ECO_FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" ECO_REPAIR=$(ECO_REPAIR) \
+	ECO_DRT_PASSES=$(ECO_DRT_PASSES) ECO_ANTENNA_PASSES=$(ECO_ANTENNA_PASSES) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) ECO_PLAN=$(ECO_PLAN) ECO_FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" ECO_REPAIR=$(ECO_REPAIR) \
 	MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5
 
 eco: route
 	@$(STAGE) eco $(ECO_KEY) bash -c '$(ECO) ECO_STEP=extract openroad -no_init -no_splash -threads 8 -exit flow/eco.tcl && \
 		$(ECO) ECO_STEP=repair openroad -no_init -no_splash -threads 8 -exit flow/eco.tcl && \
+		{ [ $(ECO_PLAN) = 0 ] || $(ECO) ECO_STEP=plan openroad -no_init -no_splash -threads 8 -exit flow/eco.tcl; } && \
 		$(ECO) ECO_STEP=route openroad -no_init -no_splash -threads $(DRT_THREADS) -exit flow/eco.tcl && \
 		cp $(RESULTS)/5_route.sdc $(RESULTS)/6_1_fill.sdc'
 	scripts/check_withdrawn $(RESULTS)/6_1_fill.odb

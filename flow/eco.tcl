@@ -4,10 +4,10 @@ set platform $::env(ECO_PLATFORM)
 set work $::env(ECO_WORK)
 file mkdir $work
 set step $::env(ECO_STEP)
-if {$step ni {extract repair route}} {
-    utl::error FLW 942 "ECO_STEP is '$step', not extract, repair or route"
+if {$step ni {extract repair plan route}} {
+    utl::error FLW 942 "ECO_STEP is '$step', not extract, repair, plan or route"
 }
-read_db [expr {$step eq "route" ? "$work/repaired.odb" : $::env(ECO_IN)}]
+read_db [expr {$step in {plan route} ? "$work/repaired.odb" : $::env(ECO_IN)}]
 set block [ord::get_db_block]
 
 # libraries, both corners
@@ -82,8 +82,10 @@ proc snapshot {} {
 #   extract  the routed block as it stands, to before.spef and its corner copies
 #   repair   timing and antenna repair on the extraction, then the wires of every changed net are dropped
 #            (repaired.odb)
-#   route    global routing of the nets without wires, detailed routing, a bounded antenna round, fill
-#            (ECO_OUT), then extraction and the timing after
+#   plan     with ECO_PLAN, a global route of the whole block without wires, whose guides for the nets without
+#            wires go to planned.guide with every other net's own guides
+#   route    guides for the nets without wires, detailed routing, bounded antenna rounds, fill (ECO_OUT), then
+#            extraction and the timing after
 
 # Extract in a session of its own that writes no database, because extraction drops the router's patches
 # (Min_Area) from the wires it reads.
@@ -186,7 +188,7 @@ if {$step eq "repair"} {
     report_checks -path_delay min -corner fast -group_path_count 20 -format end > $work/before_hold.txt
 
     remove_fillers
-    file delete $work/dropped_lengths.txt
+    file delete $work/dropped_lengths.txt $work/planned.guide
     set needs_eco [expr {[sta::worst_slack -max -corner slow] < $::env(ECO_SETUP_MARGIN) ||
                          [sta::worst_slack -min -corner fast] < $::env(ECO_HOLD_MARGIN)}]
     if {!$needs_eco} {
@@ -247,15 +249,75 @@ if {$step eq "repair"} {
     exit 0
 }
 
-# route: global routing of the nets without wires, then detailed routing of the whole block
+# Plan the nets without wires by a global route of the whole block, in a session that saves no database. With the
+# other nets' wires in place, the global router charges them as blockages and sends the rebuilt nets around them:
+# on the route of 15ed508 their guides came out 1.44 times their old wires (runs/23). Without any wires, every net is
+# ordinary demand, as in the main global route, and the other nets keep their own guides.
+if {$step eq "plan"} {
+    source $::env(ECO_LAYERS)
+    set kept {}
+    set planned 0
+    set unguided 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getTermCount] < 2} continue
+        if {[$net getWire] eq "NULL"} {
+            incr planned
+            continue
+        }
+        set boxes {}
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            lappend boxes "[$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$guide getLayer] getName]"
+        }
+        if {$boxes eq ""} { incr unguided }
+        lappend kept [$net getName] $boxes
+    }
+    if {$planned == 0} {
+        puts "eco: no nets without wires, nothing to plan"
+        exit 0
+    }
+    puts "eco: planning $planned nets without wires, keeping the guides of [expr {[llength $kept] / 2}] nets ($unguided without guides)"
+    foreach {name boxes} $kept {
+        odb::dbWire_destroy [[$block findNet $name] getWire]
+    }
+    global_route -allow_congestion -congestion_iterations 30 -congestion_report_file $work/congestion_plan.rpt -verbose
+    compare_lengths "planned global route" guide_length
+
+    set handle [open $work/planned.guide w]
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getTermCount] < 2} continue
+        if {[dict exists $kept [$net getName]]} continue
+        puts $handle "[$net getName]\n("
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            puts $handle "[$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$guide getLayer] getName]"
+        }
+        puts $handle ")"
+    }
+    foreach {name boxes} $kept {
+        puts $handle "$name\n("
+        if {$boxes ne ""} { puts $handle [join $boxes "\n"] }
+        puts $handle ")"
+    }
+    close $handle
+    puts "eco: wrote $work/planned.guide"
+    exit 0
+}
+
+# route: guides for the nets without wires, then detailed routing of the whole block
 source $::env(ECO_LAYERS)
 set unrouted [unrouted_nets]
 puts "eco: $unrouted nets without wires"
 if {$unrouted > 0} {
-    # A global route of a block with detailed routes routes only the nets without wires, in seconds; the
-    # incremental mode instead ran for hours on such a block and once stopped in its maze router (GRT-0183). The
-    # route is allowed to end with overflow, because the detailed router reads the other nets' real wires.
-    global_route -allow_congestion -congestion_iterations 30 -congestion_report_file $work/congestion_eco.rpt -verbose
+    # Without a plan, a global route of a block with detailed routes routes only the nets without wires, in seconds,
+    # and charges the other nets' wires as blockages. The incremental mode instead ran for hours on such a block and
+    # once stopped in its maze router (GRT-0183). The route may end with overflow, because the detailed router reads
+    # the other nets' real wires.
+    if {$::env(ECO_PLAN)} {
+        read_guides $work/planned.guide
+    } else {
+        global_route -allow_congestion -congestion_iterations 30 -congestion_report_file $work/congestion_eco.rpt -verbose
+    }
     compare_lengths "global route" guide_length
 }
 detailed_route -output_drc $work/eco_drc.rpt -output_maze $work/maze.log -verbose 1 \

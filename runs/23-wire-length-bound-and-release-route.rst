@@ -167,4 +167,4 @@ The guides are now shorter than the old wires, as they should be where repeaters
 Not checked
 -----------
 
-Release 1.0 was not made: the clean-checkout run was stopped in its ECO, so it wrote no GDS, views or sign-off record, and ``runs/signoff.csv`` is still that of ``runs/22``. The plan step's detailed route, from the same ``repaired.odb`` at four threads, was still running at this record. The plan step is not in the committed flow. The density rise at the west and north edges after placement was not examined.
+Release 1.0 was not made: the clean-checkout run was stopped in its ECO, so it wrote no GDS, views or sign-off record, and ``runs/signoff.csv`` is still that of ``runs/22``. The plan step's detailed route, from the same ``repaired.odb`` at four threads, was still running at this record. The plan step is in the flow from the commit after ``5d0a481`` (``ECO_PLAN := 1``) on the strength of its guide lengths alone. The density rise at the west and north edges after placement was not examined.
