@@ -164,7 +164,36 @@ The plan step (``ECO_STEP=plan``, ``ECO_PLAN``) removes every signal wire in a s
 
 The guides are now shorter than the old wires, as they should be where repeaters split a net.
 
+The route step then read those guides (``ECO_PLAN=1``) and routed the block at four threads from the same ``repaired.odb``, in a work folder of its own with the flow files of ``d402400``. Its timing was read from its ``routed.odb`` by the extract and repair sessions with ``ECO_REPAIR=0``, as above:
+
+.. code-block:: text
+
+   violations by pass  11,642  5,461  5,056  666  325  272  244  232  230  230  211  93  78  78  22  22  2  2  0
+   eco: detailed route: 353 rebuilt nets, 96950 um before, 71070 um now (0.73x), 25 of them over 1.5x
+   eco: before: setup -0.426 ns (TNS -2.221, slow), hold 0.030 ns (fast), hold 0.164 ns (slow)
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO with repair, after its detailed route
+     - Router violations
+     - Rebuilt nets against their old wires
+     - Setup, slow (TNS)
+     - Hold, fast
+   * - plain global route of the nets without wires
+     - 21
+     - 1.35x
+     - -4.446 ns (-221.586)
+     - +0.027 ns
+   * - planned guides
+     - 0
+     - 0.73x
+     - -0.426 ns (-2.221)
+     - +0.030 ns
+
+With the planned guides, the detailed route also cleared the resolver patch that stalled every other route of this block, and setup is 0.64 ns better than before the ECO. The five endpoints left are ``u_resolver/ahead_score`` and ``ahead_owner`` at -0.19 to -0.43 ns, so the repair's estimate (+0.101 ns) is still 0.5 ns short of the extraction on the rebuilt nets. This trial's antenna rounds were still running at this record (14 diodes in its first round, 492 violations after that round's first pass), and it has no GDS or sign-off.
+
 Not checked
 -----------
 
-Release 1.0 was not made: the clean-checkout run was stopped in its ECO, so it wrote no GDS, views or sign-off record, and ``runs/signoff.csv`` is still that of ``runs/22``. The plan step's detailed route, from the same ``repaired.odb`` at four threads, was still running at this record. The plan step is in the flow from the commit after ``5d0a481`` (``ECO_PLAN := 1``) on the strength of its guide lengths alone. The density rise at the west and north edges after placement was not examined.
+Release 1.0 was not made: the clean-checkout run was stopped in its ECO, so it wrote no GDS, views or sign-off record, and ``runs/signoff.csv`` is still that of ``runs/22``. The plan step is in the flow from ``d402400`` (``ECO_PLAN := 1``). Its trial above ran the plan and route steps outside ``make``, on the repair of the stopped run, and its antenna rounds, GDS and sign-off did not finish in this record. No route of the committed flow has run with it from the start. The density rise at the west and north edges after placement was not examined.

@@ -216,9 +216,9 @@ Each row is a run that reached a stage and decided something. Slack is at the sl
    * - ``23-wire-length-bound-and-release-route.rst``
      - ``15ed508`` (global route and route); ECO of ``a6a29a5``
      - global route variants, detailed route, ECO, sign-off
-     - +0.276 at global route (sign-off's scale); -1.038 after the main route; -1.062 before the ECO; -4.446 after the ECO's detailed route
-     - 0.000; -9.064; -9.951; -221.586
-     - +0.032; +0.003; +0.002; +0.027
+     - +0.276 at global route (sign-off's scale); -1.038 after the main route; -1.062 before the ECO; -4.446 after the ECO's detailed route; -0.426 with the planned guides
+     - 0.000; -9.064; -9.951; -221.586; -2.221
+     - +0.032; +0.003; +0.002; +0.027; +0.030
      - 0 at global route
-     - 140 after the main route, 365 after the antenna round, 257 then 17 antenna nets; 21 after the ECO's detailed route
+     - 140 after the main route, 365 after the antenna round, 257 then 17 antenna nets; 21 after the ECO's detailed route, 0 with the planned guides
      - 4,454 wire-bound buffers at global route (121,264 cells)
