@@ -191,7 +191,7 @@ The route step then read those guides (``ECO_PLAN=1``) and routed the block at f
      - -0.426 ns (-2.221)
      - +0.030 ns
 
-With the planned guides, the detailed route also cleared the resolver patch that stalled every other route of this block, and setup is 0.64 ns better than before the ECO. The five endpoints left are ``u_resolver/ahead_score`` and ``ahead_owner`` at -0.19 to -0.43 ns, so the repair's estimate (+0.101 ns) is still 0.5 ns short of the extraction on the rebuilt nets. This trial's antenna rounds were still running at this record (14 diodes in its first round, 492 violations after that round's first pass), and it has no GDS or sign-off.
+With the planned guides, the detailed route also cleared the resolver patch that stalled every other route of this block, and setup is 0.64 ns better than before the ECO. The five endpoints left are ``u_resolver/ahead_score`` and ``ahead_owner`` at -0.19 to -0.43 ns, so the repair's estimate (+0.101 ns) is still 0.5 ns short of the extraction on the rebuilt nets. In this trial's first antenna round, 14 diodes went in, and the round went from 492 violations after its first pass to 0. Its second round placed 6 diodes and was still routing when this record was written. The trial has no GDS or sign-off.
 
 Not checked
 -----------
