@@ -45,10 +45,12 @@ CTS_KEY := $(shell echo $(PLACE_KEY) $(call hash,flow/post_cts.tcl) | sha256sum 
 GRT_KEY := $(shell echo $(CTS_KEY) $(call hash,flow/grt_timing.tcl flow/scale_rc.tcl flow/grt_layers.tcl flow/fastroute.tcl flow/grt_antennas.tcl) | sha256sum | cut -c1-16)
 ROUTE_KEY := $(shell echo $(GRT_KEY) $(DRT_PASSES) $(DRT_THREADS) $(DRT_ANTENNA_PASSES) $(call hash,flow/drt_antennas.tcl) | sha256sum | cut -c1-16)
 ECO_KEY := $(shell echo $(ROUTE_KEY) $(call hash,flow/eco.tcl flow/grt_layers.tcl flow/fastroute.tcl constraints/*.sdc) repair-$(ECO_REPAIR)-$(ECO_SETUP_MARGIN)-$(ECO_HOLD_MARGIN)-$(ECO_ANTENNA_PASSES)-$(ECO_ANTENNA_ROUNDS)-$(ECO_DRT_PASSES)-plan-$(ECO_PLAN) | sha256sum | cut -c1-16)
-GDS_KEY := $(shell echo $(ECO_KEY) | sha256sum | cut -c1-16)
+# The second round repeats the ECO on the first round's output with the same settings.
+ECO2_KEY := $(shell echo $(ECO_KEY) eco2 | sha256sum | cut -c1-16)
+GDS_KEY := $(shell echo $(ECO2_KEY) | sha256sum | cut -c1-16)
 STAGE := bash flow/stage.sh
 
-.PHONY: setup synth floorplan place cts grt route eco gds check-place check-floorplan check-withdrawn early ci clean \
+.PHONY: setup synth floorplan place cts grt route eco eco2 gds check-place check-floorplan check-withdrawn early ci clean \
 	bad-withdrawn bad-floorplan bad-place bad-routing density bad-density check-final signoff signoff-lock signoff-function signoff-mutants report-place picture picture-routed measure
 
 -include tb/unit.mk
@@ -103,7 +105,24 @@ eco: route
 		cp $(RESULTS)/5_route.sdc $(RESULTS)/6_1_fill.sdc'
 	scripts/check_withdrawn $(RESULTS)/6_1_fill.odb
 
-gds: eco
+# A second ECO round on the first round's output. The first round repairs on estimates for the nets it rebuilds, and
+# on the route of 15ed508 those read 0.53 ns better than the same nets routed (+0.101 ns estimated, -0.426 ns after
+# its reroute, runs/23); the second round starts from the first round's extraction, so its estimates cover only the
+# few nets it changes itself. Its input is the first round's database, kept in its work folder under the first
+# round's key, so that the round can run again alone; it then writes the filled database in its place.
+ECO2_WORK := $(REPORTS)/eco2
+ECO2 = $(ECO) ECO_IN=$(ECO2_WORK)/input.odb ECO_WORK=$(ECO2_WORK)
+eco2: eco
+	@mkdir -p $(ECO2_WORK)
+	@if [ "$$(cat $(ECO2_WORK)/input.key 2>/dev/null)" != "$$(cat $(BUILD)/keys/eco)" ]; then \
+		cp $(RESULTS)/6_1_fill.odb $(ECO2_WORK)/input.odb && cat $(BUILD)/keys/eco > $(ECO2_WORK)/input.key; fi
+	@$(STAGE) eco2 $(ECO2_KEY) bash -c '$(ECO2) ECO_STEP=extract openroad -no_init -no_splash -threads 8 -exit flow/eco.tcl && \
+		$(ECO2) ECO_STEP=repair openroad -no_init -no_splash -threads 8 -exit flow/eco.tcl && \
+		{ [ $(ECO_PLAN) = 0 ] || $(ECO2) ECO_STEP=plan openroad -no_init -no_splash -threads 8 -exit flow/eco.tcl; } && \
+		$(ECO2) ECO_STEP=route openroad -no_init -no_splash -threads $(DRT_THREADS) -exit flow/eco.tcl'
+	scripts/check_withdrawn $(RESULTS)/6_1_fill.odb
+
+gds: eco2
 	@$(STAGE) gds $(GDS_KEY) $(FLOW) do-6_final.sdc do-6_report do-gds
 	scripts/check_withdrawn $(RESULTS)/6_final.odb $(RESULTS)/6_final.def $(RESULTS)/6_final.v
 
