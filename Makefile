@@ -32,6 +32,9 @@ ECO_ANTENNA_PASSES := 20
 ECO_ANTENNA_ROUNDS := 3
 # Plan the rebuilt nets by a global route of the whole block without wires (flow/eco.tcl, runs/23).
 ECO_PLAN := 1
+# The second round scales the capacitance of its wire estimates by this factor on top of sign-off's corner scale
+# (flow/eco_estimate.tcl), from the extracted against estimated capacitance of routed nets (runs/24).
+ECO_ESTIMATE_SCALE := 1.3
 
 # stage keys
 hash = $(shell cat $(1) /dev/null | sha256sum | cut -c1-16)
@@ -46,7 +49,7 @@ GRT_KEY := $(shell echo $(CTS_KEY) $(call hash,flow/grt_timing.tcl flow/scale_rc
 ROUTE_KEY := $(shell echo $(GRT_KEY) $(DRT_PASSES) $(DRT_THREADS) $(DRT_ANTENNA_PASSES) $(call hash,flow/drt_antennas.tcl) | sha256sum | cut -c1-16)
 ECO_KEY := $(shell echo $(ROUTE_KEY) $(call hash,flow/eco.tcl flow/grt_layers.tcl flow/fastroute.tcl constraints/*.sdc) repair-$(ECO_REPAIR)-$(ECO_SETUP_MARGIN)-$(ECO_HOLD_MARGIN)-$(ECO_ANTENNA_PASSES)-$(ECO_ANTENNA_ROUNDS)-$(ECO_DRT_PASSES)-plan-$(ECO_PLAN) | sha256sum | cut -c1-16)
 # The second round repeats the ECO on the first round's output with the same settings.
-ECO2_KEY := $(shell echo $(ECO_KEY) eco2 | sha256sum | cut -c1-16)
+ECO2_KEY := $(shell echo $(ECO_KEY) eco2 $(ECO_ESTIMATE_SCALE) $(call hash,flow/eco_estimate.tcl flow/scale_rc.tcl) | sha256sum | cut -c1-16)
 GDS_KEY := $(shell echo $(ECO2_KEY) | sha256sum | cut -c1-16)
 STAGE := bash flow/stage.sh
 
@@ -108,18 +111,19 @@ eco: route
 # A second ECO round on the first round's output. The first round repairs on estimates for the nets it rebuilds, and
 # on the route of 15ed508 those read 0.53 ns better than the same nets routed (+0.101 ns estimated, -0.426 ns after
 # its reroute, runs/23); the second round starts from the first round's extraction, so its estimates cover only the
-# few nets it changes itself. Its input is the first round's database, kept in its work folder under the first
-# round's key, so that the round can run again alone; it then writes the filled database in its place.
+# few nets it changes itself, and those at ECO_ESTIMATE_SCALE (flow/eco_estimate.tcl). Its input is the first round's
+# database, kept in its work folder under the first round's key, so that the round can run again alone; it then
+# writes the filled database in its place.
 ECO2_WORK := $(REPORTS)/eco2
-ECO2 = $(ECO) ECO_IN=$(ECO2_WORK)/input.odb ECO_WORK=$(ECO2_WORK)
+ECO2 = $(ECO) ECO_IN=$(ECO2_WORK)/input.odb ECO_WORK=$(ECO2_WORK) ECO_ESTIMATE_SCALE=$(ECO_ESTIMATE_SCALE)
 eco2: eco
 	@mkdir -p $(ECO2_WORK)
 	@if [ "$$(cat $(ECO2_WORK)/input.key 2>/dev/null)" != "$$(cat $(BUILD)/keys/eco)" ]; then \
 		cp $(RESULTS)/6_1_fill.odb $(ECO2_WORK)/input.odb && cat $(BUILD)/keys/eco > $(ECO2_WORK)/input.key; fi
-	@$(STAGE) eco2 $(ECO2_KEY) bash -c '$(ECO2) ECO_STEP=extract openroad -no_init -no_splash -threads 8 -exit flow/eco.tcl && \
-		$(ECO2) ECO_STEP=repair openroad -no_init -no_splash -threads 8 -exit flow/eco.tcl && \
-		{ [ $(ECO_PLAN) = 0 ] || $(ECO2) ECO_STEP=plan openroad -no_init -no_splash -threads 8 -exit flow/eco.tcl; } && \
-		$(ECO2) ECO_STEP=route openroad -no_init -no_splash -threads $(DRT_THREADS) -exit flow/eco.tcl'
+	@$(STAGE) eco2 $(ECO2_KEY) bash -c '$(ECO2) ECO_STEP=extract openroad -no_init -no_splash -threads 8 -exit flow/eco_estimate.tcl && \
+		$(ECO2) ECO_STEP=repair openroad -no_init -no_splash -threads 8 -exit flow/eco_estimate.tcl && \
+		{ [ $(ECO_PLAN) = 0 ] || $(ECO2) ECO_STEP=plan openroad -no_init -no_splash -threads 8 -exit flow/eco_estimate.tcl; } && \
+		$(ECO2) ECO_STEP=route openroad -no_init -no_splash -threads $(DRT_THREADS) -exit flow/eco_estimate.tcl'
 	scripts/check_withdrawn $(RESULTS)/6_1_fill.odb
 
 gds: eco2
