@@ -17,8 +17,12 @@ if {![info exists ::env(ECO_ESTIMATE_SCALE)] || ![string is double -strict $::en
     utl::error FLW 945 "ECO_ESTIMATE_SCALE must be a number of at least 1.0"
 }
 
+# The filler cells go before the estimates. The first round writes its database with the fillers joined to the
+# supply nets (global_connect), and removing them after the estimates leaves the estimator with invalid supply nets,
+# at which repair_design stops (EST-0104, runs/24); eco.tcl's own remove_fillers then finds none.
 rename estimate_parasitics ddm_estimate_parasitics_unscaled
 proc estimate_parasitics {args} {
+    remove_fillers
     set scale $::env(ECO_ESTIMATE_SCALE)
     ddm_scale_rc $::env(ECO_PLATFORM)/setRC.tcl [list slow [expr {1.12 * $scale}] fast [expr {0.88 * $scale}]]
     puts "eco: wire estimates at $scale times sign-off's corner scale"
