@@ -35,6 +35,8 @@ ECO_PLAN := 1
 # The second round scales the capacitance of its wire estimates by this factor on top of sign-off's corner scale
 # (flow/eco_estimate.tcl), from the extracted against estimated capacitance of routed nets (runs/24).
 ECO_ESTIMATE_SCALE := 1.3
+# The third round repairs capacitance to 80% of the limit (flow/eco_margin.tcl, runs/24).
+ECO_CAP_MARGIN := 20
 
 # stage keys
 hash = $(shell cat $(1) /dev/null | sha256sum | cut -c1-16)
@@ -50,10 +52,11 @@ ROUTE_KEY := $(shell echo $(GRT_KEY) $(DRT_PASSES) $(DRT_THREADS) $(DRT_ANTENNA_
 ECO_KEY := $(shell echo $(ROUTE_KEY) $(call hash,flow/eco.tcl flow/grt_layers.tcl flow/fastroute.tcl constraints/*.sdc) repair-$(ECO_REPAIR)-$(ECO_SETUP_MARGIN)-$(ECO_HOLD_MARGIN)-$(ECO_ANTENNA_PASSES)-$(ECO_ANTENNA_ROUNDS)-$(ECO_DRT_PASSES)-plan-$(ECO_PLAN) | sha256sum | cut -c1-16)
 # The second round repeats the ECO on the first round's output with the same settings.
 ECO2_KEY := $(shell echo $(ECO_KEY) eco2 $(ECO_ESTIMATE_SCALE) $(call hash,flow/eco_estimate.tcl flow/scale_rc.tcl) | sha256sum | cut -c1-16)
-GDS_KEY := $(shell echo $(ECO2_KEY) | sha256sum | cut -c1-16)
+ECO3_KEY := $(shell echo $(ECO2_KEY) eco3 $(ECO_CAP_MARGIN) $(call hash,flow/eco_margin.tcl) | sha256sum | cut -c1-16)
+GDS_KEY := $(shell echo $(ECO3_KEY) | sha256sum | cut -c1-16)
 STAGE := bash flow/stage.sh
 
-.PHONY: setup synth floorplan place cts grt route eco eco2 gds check-place check-floorplan check-withdrawn early ci clean \
+.PHONY: setup synth floorplan place cts grt route eco eco2 eco3 gds check-place check-floorplan check-withdrawn early ci clean \
 	bad-withdrawn bad-floorplan bad-place bad-routing density bad-density check-final signoff signoff-lock signoff-function signoff-mutants report-place picture picture-routed measure
 
 -include tb/unit.mk
@@ -126,7 +129,22 @@ eco2: eco
 		$(ECO2) ECO_STEP=route openroad -no_init -no_splash -threads $(DRT_THREADS) -exit flow/eco_estimate.tcl'
 	scripts/check_withdrawn $(RESULTS)/6_1_fill.odb
 
-gds: eco2
+# A third round on the second round's output, the same in all but repair_design, which keeps capacitance at
+# (100 - ECO_CAP_MARGIN)% of the limit (flow/eco_margin.tcl). The second round of the release run left one net at
+# 0.330 pF against 0.30 pF (runs/24).
+ECO3_WORK := $(REPORTS)/eco3
+ECO3 = $(ECO) ECO_IN=$(ECO3_WORK)/input.odb ECO_WORK=$(ECO3_WORK) ECO_ESTIMATE_SCALE=$(ECO_ESTIMATE_SCALE) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN)
+eco3: eco2
+	@mkdir -p $(ECO3_WORK)
+	@if [ "$$(cat $(ECO3_WORK)/input.key 2>/dev/null)" != "$$(cat $(BUILD)/keys/eco2)" ]; then \
+		cp $(RESULTS)/6_1_fill.odb $(ECO3_WORK)/input.odb && cat $(BUILD)/keys/eco2 > $(ECO3_WORK)/input.key; fi
+	@$(STAGE) eco3 $(ECO3_KEY) bash -c '$(ECO3) ECO_STEP=extract openroad -no_init -no_splash -threads 8 -exit flow/eco_margin.tcl && \
+		$(ECO3) ECO_STEP=repair openroad -no_init -no_splash -threads 8 -exit flow/eco_margin.tcl && \
+		{ [ $(ECO_PLAN) = 0 ] || $(ECO3) ECO_STEP=plan openroad -no_init -no_splash -threads 8 -exit flow/eco_margin.tcl; } && \
+		$(ECO3) ECO_STEP=route openroad -no_init -no_splash -threads $(DRT_THREADS) -exit flow/eco_margin.tcl'
+	scripts/check_withdrawn $(RESULTS)/6_1_fill.odb
+
+gds: eco3
 	@$(STAGE) gds $(GDS_KEY) $(FLOW) do-6_final.sdc do-6_report do-gds
 	scripts/check_withdrawn $(RESULTS)/6_final.odb $(RESULTS)/6_final.def $(RESULTS)/6_final.v
 
