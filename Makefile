@@ -111,23 +111,29 @@ eco: route
 		cp $(RESULTS)/5_route.sdc $(RESULTS)/6_1_fill.sdc'
 	scripts/check_withdrawn $(RESULTS)/6_1_fill.odb
 
+# A later ECO round: $(1) stage name, $(2) the stage before it, $(3) its work folder, $(4) its key, $(5) its
+# environment, $(6) its script. Its input is the earlier round's database, kept in its work folder under the earlier
+# round's key, so that the round can run again alone; it then writes the filled database in its place.
+define eco_round
+	@mkdir -p $(3)
+	@if [ "$$(cat $(3)/input.key 2>/dev/null)" != "$$(cat $(BUILD)/keys/$(2))" ]; then \
+		cp $(RESULTS)/6_1_fill.odb $(3)/input.odb && cat $(BUILD)/keys/$(2) > $(3)/input.key; fi
+	@$(STAGE) $(1) $(4) bash -c '$(5) ECO_STEP=extract openroad -no_init -no_splash -threads 8 -exit $(6) && \
+		$(5) ECO_STEP=repair openroad -no_init -no_splash -threads 8 -exit $(6) && \
+		{ [ $(ECO_PLAN) = 0 ] || $(5) ECO_STEP=plan openroad -no_init -no_splash -threads 8 -exit $(6); } && \
+		$(5) ECO_STEP=route openroad -no_init -no_splash -threads $(DRT_THREADS) -exit $(6)'
+	scripts/check_withdrawn $(RESULTS)/6_1_fill.odb
+endef
+
 # A second ECO round on the first round's output. The first round repairs on estimates for the nets it rebuilds, and
 # on the route of 15ed508 those read 0.53 ns better than the same nets routed (+0.101 ns estimated, -0.426 ns after
 # its reroute, runs/23); the second round starts from the first round's extraction, so its estimates cover only the
 # few nets it changes itself, and those at ECO_ESTIMATE_SCALE (flow/eco_estimate.tcl). Its input is the first round's
-# database, kept in its work folder under the first round's key, so that the round can run again alone; it then
-# writes the filled database in its place.
+# database (eco_round below).
 ECO2_WORK := $(REPORTS)/eco2
 ECO2 = $(ECO) ECO_IN=$(ECO2_WORK)/input.odb ECO_WORK=$(ECO2_WORK) ECO_ESTIMATE_SCALE=$(ECO_ESTIMATE_SCALE)
 eco2: eco
-	@mkdir -p $(ECO2_WORK)
-	@if [ "$$(cat $(ECO2_WORK)/input.key 2>/dev/null)" != "$$(cat $(BUILD)/keys/eco)" ]; then \
-		cp $(RESULTS)/6_1_fill.odb $(ECO2_WORK)/input.odb && cat $(BUILD)/keys/eco > $(ECO2_WORK)/input.key; fi
-	@$(STAGE) eco2 $(ECO2_KEY) bash -c '$(ECO2) ECO_STEP=extract openroad -no_init -no_splash -threads 8 -exit flow/eco_estimate.tcl && \
-		$(ECO2) ECO_STEP=repair openroad -no_init -no_splash -threads 8 -exit flow/eco_estimate.tcl && \
-		{ [ $(ECO_PLAN) = 0 ] || $(ECO2) ECO_STEP=plan openroad -no_init -no_splash -threads 8 -exit flow/eco_estimate.tcl; } && \
-		$(ECO2) ECO_STEP=route openroad -no_init -no_splash -threads $(DRT_THREADS) -exit flow/eco_estimate.tcl'
-	scripts/check_withdrawn $(RESULTS)/6_1_fill.odb
+	$(call eco_round,eco2,eco,$(ECO2_WORK),$(ECO2_KEY),$(ECO2),flow/eco_estimate.tcl)
 
 # A third round on the second round's output, the same in all but repair_design, which keeps capacitance at
 # (100 - ECO_CAP_MARGIN)% of the limit (flow/eco_margin.tcl). The second round of the release run left one net at
@@ -135,14 +141,7 @@ eco2: eco
 ECO3_WORK := $(REPORTS)/eco3
 ECO3 = $(ECO) ECO_IN=$(ECO3_WORK)/input.odb ECO_WORK=$(ECO3_WORK) ECO_ESTIMATE_SCALE=$(ECO_ESTIMATE_SCALE) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN)
 eco3: eco2
-	@mkdir -p $(ECO3_WORK)
-	@if [ "$$(cat $(ECO3_WORK)/input.key 2>/dev/null)" != "$$(cat $(BUILD)/keys/eco2)" ]; then \
-		cp $(RESULTS)/6_1_fill.odb $(ECO3_WORK)/input.odb && cat $(BUILD)/keys/eco2 > $(ECO3_WORK)/input.key; fi
-	@$(STAGE) eco3 $(ECO3_KEY) bash -c '$(ECO3) ECO_STEP=extract openroad -no_init -no_splash -threads 8 -exit flow/eco_margin.tcl && \
-		$(ECO3) ECO_STEP=repair openroad -no_init -no_splash -threads 8 -exit flow/eco_margin.tcl && \
-		{ [ $(ECO_PLAN) = 0 ] || $(ECO3) ECO_STEP=plan openroad -no_init -no_splash -threads 8 -exit flow/eco_margin.tcl; } && \
-		$(ECO3) ECO_STEP=route openroad -no_init -no_splash -threads $(DRT_THREADS) -exit flow/eco_margin.tcl'
-	scripts/check_withdrawn $(RESULTS)/6_1_fill.odb
+	$(call eco_round,eco3,eco2,$(ECO3_WORK),$(ECO3_KEY),$(ECO3),flow/eco_margin.tcl)
 
 gds: eco3
 	@$(STAGE) gds $(GDS_KEY) $(FLOW) do-6_final.sdc do-6_report do-gds
