@@ -222,3 +222,12 @@ Each row is a run that reached a stage and decided something. Slack is at the sl
      - 0 at global route
      - 140 after the main route, 365 after the antenna round, 257 then 17 antenna nets; 21 after the ECO's detailed route, 0 with the planned guides
      - 4,454 wire-bound buffers at global route (121,264 cells)
+   * - ``24-second-eco-round-and-release-run.rst``
+     - ``2ed8a3e`` (first ECO round and its sign-off); ``118f0e4`` with ``aa9349b``'s pending file (release run)
+     - first ECO round, estimate against route, second ECO round with scaled estimates, GDS, views, sign-off
+     - -0.417 after the first round (sign-off -0.41724); -0.306 and +0.004 for the unscaled and scaled second-round trials; +0.002 after the second round (sign-off +0.002037)
+     - -2.195; -0.486; 0.000; 0.000
+     - +0.030; +0.031; +0.031; +0.030
+     - 0
+     - 0 after each ECO route, 0 antenna nets; sign-off's routing, DRC and LVS pass; SIGNOFF OPEN (one capacitance miss, 330.4 fF against 300)
+     - 121,935 placed cells, 78,509 logic cells
