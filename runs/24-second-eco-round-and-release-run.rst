@@ -323,8 +323,10 @@ Open
 ----
 
 - Electrical: one capacitance miss (above). A third ECO round whose ``repair_design`` keeps capacitance at 80% of the
-  limit (``flow/eco_margin.tcl``, stage ``eco3``, ``7d71139``) was started on this run's output; it is not part of
-  this record.
+  limit (``flow/eco_margin.tcl``, stage ``eco3``, ``7d71139``) ran on this run's output in the same clone: 45
+  capacitance violations at 80% of the limit, 40 buffers in 48 nets, 218 rebuilt nets planned at 0.69 times their
+  old wires, 0 router violations, 39 and 12 diodes, and on its extraction setup +0.082 ns (TNS 0), hold +0.030 ns,
+  no capacitance or slew miss, 0 antenna nets. Its sign-off is not part of this record.
 - The antenna rounds of the ECO's route step run on even when ``repair_antennas`` finds no violation, because its
   return value does not tell: the second round's second and third rounds each ran a whole detailed route with nothing
   to repair.
