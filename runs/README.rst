@@ -231,3 +231,12 @@ Each row is a run that reached a stage and decided something. Slack is at the sl
      - 0
      - 0 after each ECO route, 0 antenna nets; sign-off's routing, DRC and LVS pass; SIGNOFF OPEN (one capacitance miss, 330.4 fF against 300)
      - 121,935 placed cells, 78,509 logic cells
+   * - ``25-third-eco-round-and-signoff-pass.rst``
+     - ``7d71139`` with ``ad4fd2a``'s empty pending file (same clone as ``runs/24``)
+     - third ECO round (capacitance margin 20%), GDS, views, sign-off
+     - +0.082 after the third round (sign-off +0.081738)
+     - 0.000
+     - +0.030
+     - 0
+     - 0 router violations, 0 antenna nets, 0 slew and capacitance misses; SIGNOFF PASS, 29 checks
+     - 122,026 placed cells, 78,509 logic cells
