@@ -39,17 +39,20 @@ ECO_ESTIMATE_SCALE := 1.3
 ECO_CAP_MARGIN := 20
 
 # stage keys
+# The flow reads ddm_func.sdc and ddm_ports.sdc; the keys have held ddm_shift.sdc too since it was written. The capture
+# mode's SDC is read only by sign-off and the views, so it is left out and its changes rebuild no stage.
+KEY_SDC := constraints/ddm_func.sdc constraints/ddm_ports.sdc constraints/ddm_shift.sdc
 hash = $(shell cat $(1) /dev/null | sha256sum | cut -c1-16)
 RTL_FILES := $(if $(VERILOG_FILES),$(VERILOG_FILES),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 KIT_LIST := $(shell find $(FLOW_HOME)/platforms/ihp-sg13g2 $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram -type f -printf '%p %s %T@\n' | sort | sha256sum | cut -c1-16)
 SETUP_KEY := $(call hash,flow/platform.sh)-$(KIT_LIST)
-SYNTH_KEY := $(shell echo $(SETUP_KEY) $(call hash,design.json $(RTL_FILES) flow/config.mk flow/ddm_flow.sdc flow/unit_cells.tcl constraints/*.sdc) '$(MAKEOVERRIDES)' | sha256sum | cut -c1-16)
+SYNTH_KEY := $(shell echo $(SETUP_KEY) $(call hash,design.json $(RTL_FILES) flow/config.mk flow/ddm_flow.sdc flow/unit_cells.tcl $(KEY_SDC)) '$(MAKEOVERRIDES)' | sha256sum | cut -c1-16)
 FLOORPLAN_KEY := $(shell echo $(SYNTH_KEY) $(call hash,flow/floorplan.tcl flow/pins.tcl flow/scan_replace.tcl flow/dft_config.tcl flow/macros.tcl flow/tracks.tcl flow/fastroute.tcl flow/pdn.tcl flow/tapcell.tcl) | sha256sum | cut -c1-16)
 PLACE_KEY := $(shell echo $(FLOORPLAN_KEY) $(call hash,flow/post_global_place.tcl flow/read_capture.tcl flow/macro_inputs.tcl flow/place_ties.tcl flow/scan_stitch.tcl flow/place_post.tcl) | sha256sum | cut -c1-16)
 CTS_KEY := $(shell echo $(PLACE_KEY) $(call hash,flow/post_cts.tcl) | sha256sum | cut -c1-16)
 GRT_KEY := $(shell echo $(CTS_KEY) $(call hash,flow/grt_timing.tcl flow/scale_rc.tcl flow/grt_layers.tcl flow/fastroute.tcl flow/grt_antennas.tcl) | sha256sum | cut -c1-16)
 ROUTE_KEY := $(shell echo $(GRT_KEY) $(DRT_PASSES) $(DRT_THREADS) $(DRT_ANTENNA_PASSES) $(call hash,flow/drt_antennas.tcl) | sha256sum | cut -c1-16)
-ECO_KEY := $(shell echo $(ROUTE_KEY) $(call hash,flow/eco.tcl flow/grt_layers.tcl flow/fastroute.tcl constraints/*.sdc) repair-$(ECO_REPAIR)-$(ECO_SETUP_MARGIN)-$(ECO_HOLD_MARGIN)-$(ECO_ANTENNA_PASSES)-$(ECO_ANTENNA_ROUNDS)-$(ECO_DRT_PASSES)-plan-$(ECO_PLAN) | sha256sum | cut -c1-16)
+ECO_KEY := $(shell echo $(ROUTE_KEY) $(call hash,flow/eco.tcl flow/grt_layers.tcl flow/fastroute.tcl $(KEY_SDC)) repair-$(ECO_REPAIR)-$(ECO_SETUP_MARGIN)-$(ECO_HOLD_MARGIN)-$(ECO_ANTENNA_PASSES)-$(ECO_ANTENNA_ROUNDS)-$(ECO_DRT_PASSES)-plan-$(ECO_PLAN) | sha256sum | cut -c1-16)
 # The second round repeats the ECO on the first round's output with the same settings.
 ECO2_KEY := $(shell echo $(ECO_KEY) eco2 $(ECO_ESTIMATE_SCALE) $(call hash,flow/eco_estimate.tcl flow/scale_rc.tcl) | sha256sum | cut -c1-16)
 ECO3_KEY := $(shell echo $(ECO2_KEY) eco3 $(ECO_CAP_MARGIN) $(call hash,flow/eco_margin.tcl) | sha256sum | cut -c1-16)
