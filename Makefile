@@ -151,7 +151,7 @@ gds: eco3
 	scripts/check_withdrawn $(RESULTS)/6_final.odb $(RESULTS)/6_final.def $(RESULTS)/6_final.v
 
 # post-place checks
-MODE_SDC := constraints/ddm_func.sdc constraints/ddm_shift.sdc
+MODE_SDC := constraints/ddm_func.sdc constraints/ddm_shift.sdc constraints/ddm_capture.sdc
 PLACED_ODB := $(RESULTS)/3_place.odb
 
 check-place:

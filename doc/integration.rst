@@ -35,17 +35,19 @@ Hand-off views
      - Constraints of the functional mode
    * - ``ddm_shift.sdc``
      - Constraints of the scan shift mode
+   * - ``ddm_capture.sdc``
+     - Constraints of the scan capture mode
 
 ``ddm.v`` leaves out the fill and decap cells, which have no signal pins, and keeps the antenna diodes, whose pins load the routed nets and appear in the SPEF. ``ddm_pg.v`` holds every instance that has supply pins in the layout, the fill and decap cells among them, each with its ``VDD`` and ``VSS`` connections, so you compare it with ``ddm.gds`` in LVS. ``make views`` checks that it has as many instances of each cell as the routed database. The timing models are written with the functional constraints less the input driving cells, each in a session of its own corner. ``make views`` also checks that no view, and no cell of the GDS, names the withdrawn SRAM shape ``RM_IHPSG13_1P_1024x64_c2_bm_bist``.
 
-The two SDC files stand alone. Each holds the evaluated commands of its mode, with the port budgets as literal ``set_input_delay`` and ``set_output_delay`` commands and the reasons for the exceptions as comments, and sources no other file. You can time the block on its own by reading the kit's Liberty files, ``ddm.v``, ``ddm.spef`` and one SDC into OpenSTA. ``make views`` does exactly that for each mode and corner in a fresh ``sta`` session and compares the worst setup and hold slack with its own timing of the routed database, and it fails if they differ by more than 0.5 ps or if the file sets other constraints than the project's mode constraints.
+The three SDC files stand alone. Each holds the evaluated commands of its mode, with the port budgets as literal ``set_input_delay`` and ``set_output_delay`` commands and the reasons for the exceptions as comments, and sources no other file. You can time the block on its own by reading the kit's Liberty files, ``ddm.v``, ``ddm.spef`` and one SDC into OpenSTA. ``make views`` does exactly that for each mode and corner in a fresh ``sta`` session and compares the worst setup and hold slack with its own timing of the routed database, and it fails if they differ by more than 0.5 ps or if the file sets other constraints than the project's mode constraints.
 
 The SPEF has one corner, because the kit's extraction rules have one process corner. You use the same ``ddm.spef`` with each of the three Liberty corners.
 
 Outline and pins
 ================
 
-The die is 3,339.32 x 1,686.86 um, as the abstract of the routed block of ``runs/15-full-signoff-on-routed-block.rst`` has it, and the outline has been fixed since the RTL freeze (3,339 x 1,687 um in ``signoff/ddm.limits.toml``). The core sits 17.5 um inside each edge, and the long side runs west to east.
+The die is 3,339.32 x 1,686.86 um, as the abstract of the signed-off block of ``runs/25-third-eco-round-and-signoff-pass.rst`` has it, and the outline has been fixed since the RTL freeze (3,339 x 1,687 um in ``signoff/ddm.limits.toml``). The core sits 17.5 um inside each edge, and the long side runs west to east.
 
 Each edge carries one interface. The pins of an edge are spread evenly over the core's span on the layer's tracks, in the order of the table, from south to north on the west and east edges and from west to east on the south and north edges. Each pin is a 0.8 um by 0.2 um shape at the die edge, 0.8 um deep. The exact positions are in ``ddm.lef``.
 
@@ -111,9 +113,9 @@ The block has one supply, ``VDD`` and ``VSS`` at 1.2 V. Its pins are the TopMeta
      - one row
      - Standard-cell rails
 
-The abstract of the routed block of ``runs/15-full-signoff-on-routed-block.rst`` has 22 straps of each net. The ``VSS`` straps span y = 31.4 + 75.6 k to 33.6 + 75.6 k um and the ``VDD`` straps y = 35.6 + 75.6 k to 37.8 + 75.6 k um, for k = 0 to 21. Your grid joins them on TopMetal2, the top layer of the kit. You can run your TopMetal2 straps at the same heights and widths up to the west and east edges of the block, so that they meet the block's straps end to end, or lay them over the block's straps across the outline. The block's TopMetal1 straps are obstructions, so your grid reaches the block on the TopMetal2 pins only.
+The abstract of the signed-off block of ``runs/25-third-eco-round-and-signoff-pass.rst`` has 22 straps of each net. The ``VSS`` straps span y = 31.4 + 75.6 k to 33.6 + 75.6 k um and the ``VDD`` straps y = 35.6 + 75.6 k to 37.8 + 75.6 k um, for k = 0 to 21. Your grid joins them on TopMetal2, the top layer of the kit. You can run your TopMetal2 straps at the same heights and widths up to the west and east edges of the block, so that they meet the block's straps end to end, or lay them over the block's straps across the outline. The block's TopMetal1 straps are obstructions, so your grid reaches the block on the TopMetal2 pins only.
 
-The static IR drop must stay within 3% of the supply on each rail, 36 mV at 1.2 V, with the block fed at its TopMetal2 pins (``doc/spec.rst`` and ``signoff/ddm.limits.toml``). The sign-off IR-drop check passed on the routed block, for which sign-off gives a power of 143.7 mW (``runs/16-full-signoff-verdict.rst``). The budget counts from ideal supplies at the TopMetal2 pins, so the drop in your grid up to the block's edges comes on top of it.
+The static IR drop must stay within 3% of the supply on each rail, 36 mV at 1.2 V, with the block fed at its TopMetal2 pins (``doc/spec.rst`` and ``signoff/ddm.limits.toml``). On the signed-off block sign-off gives a power of 165.8 mW and a worst static drop of 0.239% (2.86 mV on ``VSS``; ``runs/25-third-eco-round-and-signoff-pass.rst``). The budget counts from ideal supplies at the TopMetal2 pins, so the drop in your grid up to the block's edges comes on top of it.
 
 Clocks and resets
 =================
@@ -152,12 +154,24 @@ Clocks and resets
      - 0.6 ns
      - 0.05 ns
      - ``presetn``
+   * - ``clk``
+     - capture
+     - 40 ns (25 MHz)
+     - 0.26 ns
+     - 0.05 ns
+     - ``rst_n``
+   * - ``pclk``
+     - capture
+     - 40 ns (25 MHz)
+     - 0.6 ns
+     - 0.05 ns
+     - ``presetn``
 
-In the functional mode ``clk`` and ``pclk`` are asynchronous, and you need no phase or frequency relation between them. Every crossing passes a two-flop synchronizer or a word held stable by one, and the constraints bound each crossing to one ``clk`` period (8.68 ns) without clock latency and drop its hold check. In the shift mode both clocks run at 25 MHz with the same edges and are timed as related clocks, so you drive them from the same tester clock in phase.
+In the functional mode ``clk`` and ``pclk`` are asynchronous, and you need no phase or frequency relation between them. Every crossing passes a two-flop synchronizer or a word held stable by one, and the constraints bound each crossing to one ``clk`` period (8.68 ns) without clock latency and drop its hold check. In the shift mode both clocks run at 25 MHz with the same edges and are timed as related clocks, so you drive them from the same tester clock in phase. The capture mode times them the same way, with setup checks between them, but it drops the hold check on the functional data pins between the two clocks: your test program pulses ``clk`` and ``pclk`` in separate capture cycles, so that no flip-flop captures data that the other clock launched in the same cycle.
 
 Both clocks enter at their ports and have trees of their own inside the block. The Liberty models give the insertion delay of each clock at each corner as its clock tree path. The port budgets count from the clock at the block's registers (section Port timing), so against the edge at the clock port they move by that insertion delay.
 
-Both resets are active low. Each can be asserted at any time and alone, and its release is synchronized in its own domain, so the logic behind it leaves reset at the second rising edge of its clock after the reset input rises. The reset wires inside the block are bounded to 8.68 ns from the port and have no hold check, so each reset may come from any clock domain of the chip. In ``test_mode`` the reset synchronizers are bypassed, and the tester holds both resets static while it shifts.
+Both resets are active low. Each can be asserted at any time and alone, and its release is synchronized in its own domain, so the logic behind it leaves reset at the second rising edge of its clock after the reset input rises. The reset wires inside the block are bounded to 8.68 ns from the port and have no hold check, so each reset may come from any clock domain of the chip. In ``test_mode`` the reset synchronizers are bypassed, and the tester holds both resets static while it shifts and captures.
 
 Memory map
 ==========
@@ -377,7 +391,7 @@ While ``presetn`` is low no transfer completes. A transfer may start while it is
 Port timing
 ===========
 
-The constraints of both modes give each port an input or output delay, which is the time the chip outside the block takes. An input delay is the latest (max) and earliest (min) arrival at the port after the launching clock edge, and an output delay the time the chip needs after the port before its capturing edge. The delays count from the clock edge at one register inside the block, the one whose clock arrival lies nearest the mean arrival of its clock over the slow, typical and fast corners. The hand-off SDC names that register as ``-reference_pin``, so your budget starts where the block's registers see the clock and the block's insertion delay is already taken out.
+The constraints of every mode give each port an input or output delay, which is the time the chip outside the block takes. An input delay is the latest (max) and earliest (min) arrival at the port after the launching clock edge, and an output delay the time the chip needs after the port before its capturing edge. The delays count from the clock edge at one register inside the block, the one whose clock arrival lies nearest the mean arrival of its clock over the slow, typical and fast corners. The hand-off SDC names that register as ``-reference_pin``, so your budget starts where the block's registers see the clock and the block's insertion delay is already taken out.
 
 .. list-table::
    :header-rows: 1
@@ -388,7 +402,7 @@ The constraints of both modes give each port an input or output delay, which is 
      - Dir
      - Clock
      - func max / min
-     - shift max / min
+     - shift and capture max / min
    * - West
      - ``in_valid``, ``in_sof``, ``in_data``
      - in
@@ -448,9 +462,9 @@ The constraints of both modes give each port an input or output delay, which is 
      - in
      - ``clk``
      - held at 0
-     - held at 1
+     - shift: both held at 1; capture: ``scan_en`` held at 0, ``test_mode`` at 1
 
-The scan ports have 40% of the ``clk`` period in the functional mode (3.472 ns) and every port has 40% of the shift period in the shift mode (16.0 ns). The constraints drive every input through an ``sg13g2_buf_4`` and load every output with 10 fF, and they apply 5% on-chip variation to cell and net delays (0.95 early, 1.05 late). If your drivers or loads differ, you check the ports again with your own.
+The scan ports have 40% of the ``clk`` period in the functional mode (3.472 ns) and every port has 40% of the 40 ns period in the shift and capture modes (16.0 ns). The constraints drive every input through an ``sg13g2_buf_4`` and load every output with 10 fF, and they apply 5% on-chip variation to cell and net delays (0.95 early, 1.05 late). If your drivers or loads differ, you check the ports again with your own.
 
 The port registers sit next to their edges. Each beat of the input stream is registered at the port in ``ddm_input``, in the west region. The target stream leaves from the output register of ``ddm_extract`` in the strip along the east edge, and ``out_ready`` only enables that register. The APB outputs and ``irq`` leave from flip-flops of ``ddm_apb``, which is placed between the detection-list macro and the south edge. ``scan_in`` and ``scan_out`` reach the first and last flip-flop of their chain, which the flow picks by location anywhere in the core, so these wires can cross the block.
 
@@ -459,14 +473,14 @@ Timing with the views
 
 The Liberty models are the block's timing for your chip-level analysis, one for each corner. The stand-alone SDC files with ``ddm.v`` and ``ddm.spef`` give you the block's own timing at any of the three corners, for example to check it with your own port drivers and loads.
 
-The SPEF comes from the kit's nominal extraction rules. Sign-off extracts at corners of its own, which the flow takes as about 11% more wire RC (``Makefile``, ``ECO_SETUP_MARGIN``). On the routed block of ``runs/16-full-signoff-verdict.rst`` the flow's extraction gave a worst setup slack of -1.373 ns at the slow corner and sign-off -2.225 ns, and that block is not signed off. The worst slack of the views you receive is in the run record of their database.
+The SPEF comes from the kit's nominal extraction rules. Sign-off extracts with the same rules and scales the capacitance by 1.12 at the slow corner and by 0.88 at the fast corner, since the rules are nominal only. On the signed-off block of ``runs/25-third-eco-round-and-signoff-pass.rst``, the views' functional SDC with ``ddm.spef`` gives a worst setup slack of +0.475 ns at the slow corner, where sign-off gives +0.082 ns at its slow corner with maximum RC; the hold slack is +0.029 ns at the fast corner in both (``runs/26-capture-mode.rst``). Time the block at your slow corner with 12% more capacitance than ``ddm.spef`` holds, as sign-off does, or keep the difference as margin. The worst slack of the views you receive is in the run record of their database.
 
 Scan
 ====
 
-The block has full scan with eight chains from ``scan_in[7:0]`` to ``scan_out[7:0]``. To shift, you hold ``scan_en`` and ``test_mode`` high, keep both resets static and run ``clk`` and ``pclk`` at 25 MHz in phase. ``scan_en`` selects the scan input of every flip-flop and the scan enable of every clock gate (``sg13g2_slgcp_1``, ``scan_en`` on ``SCE``), so the clock gates stay open while you shift, and ``test_mode`` bypasses the reset synchronizers. In the functional mode you hold both low. The views constrain the functional and the shift mode, and no capture mode.
+The block has full scan with eight chains from ``scan_in[7:0]`` to ``scan_out[7:0]``. To shift, you hold ``scan_en`` and ``test_mode`` high, keep both resets static and run ``clk`` and ``pclk`` at 25 MHz in phase. ``scan_en`` selects the scan input of every flip-flop and the scan enable of every clock gate (``sg13g2_slgcp_1``, ``scan_en`` on ``SCE``), so the clock gates stay open while you shift, and ``test_mode`` bypasses the reset synchronizers. In the functional mode you hold both low. To capture, you hold ``scan_en`` low and ``test_mode`` high, keep both resets static, and pulse ``clk`` and ``pclk`` at 25 MHz in separate capture cycles. The views constrain all three modes, and sign-off times each of them at every corner.
 
-The flow stitches the chains by location after global placement. It orders the scan flip-flops along a serpentine of 40 um bands, the ``pclk`` flip-flops first, and cuts the order into eight chains of equal length. The final netlist of ``runs/15-full-signoff-on-routed-block.rst`` has 14,130 scan flip-flops in chains of 1,766 and 1,767, and the scan shift simulation passes through all eight.
+The flow stitches the chains by location after global placement. It orders the scan flip-flops along a serpentine of 40 um bands, the ``pclk`` flip-flops first, and cuts the order into eight chains of equal length. The final netlist of ``runs/25-third-eco-round-and-signoff-pass.rst`` has 14,418 scan flip-flops, which with the lockup latch make chains of 1,802 and 1,803 cells (``runs/26-capture-mode.rst``), and the scan shift simulation passes through all eight.
 
 .. list-table::
    :header-rows: 1

@@ -152,7 +152,7 @@ Ports
      - north
      - Scan chain outputs, low until the chains are stitched
 
-In functional mode you must hold ``scan_en`` and ``test_mode`` low. In shift mode both are high and ``clk`` and ``pclk`` run at 25 MHz. The outputs to the target stream and the APB leave from flip-flops, and ``out_ready`` only enables the output register.
+In functional mode you must hold ``scan_en`` and ``test_mode`` low. In shift mode both are high and ``clk`` and ``pclk`` run at 25 MHz. In capture mode ``scan_en`` is low, ``test_mode`` high, and the tester pulses ``clk`` and ``pclk`` at 25 MHz in separate capture cycles. The outputs to the target stream and the APB leave from flip-flops, and ``out_ready`` only enables the output register.
 
 Clocks and resets
 =================

@@ -330,6 +330,16 @@ Clocks, resets and crossings
      - 0.6 ns
      - 0.05 ns
      - ``shift``
+   * - ``clk``
+     - 40 ns (25 MHz)
+     - 0.26 ns
+     - 0.05 ns
+     - ``capture``
+   * - ``pclk``
+     - 40 ns (25 MHz)
+     - 0.6 ns
+     - 0.05 ns
+     - ``capture``
 
 ``clk`` and ``pclk`` are asynchronous, and all flip-flops are clocked on the rising edge. Timing holds at the slow corner (1.08 V, 125 C) with 5% OCV, and hold is also met at the fast corner.
 
@@ -348,7 +358,7 @@ The data of each crossing is held stable while its request or acknowledge is hig
 Scan
 ====
 
-Full scan uses eight chains from ``scan_in[7:0]`` to ``scan_out[7:0]``. In the ``shift`` mode ``scan_en`` and ``test_mode`` are high and both clocks run at 25 MHz. A chain that changes clock domain does so through a lockup latch, and no chain ends on the first stage of a synchronizer. The scan ports exist in the RTL, with the outputs tied low until the flow stitches the chains.
+Full scan uses eight chains from ``scan_in[7:0]`` to ``scan_out[7:0]``. In the ``shift`` mode ``scan_en`` and ``test_mode`` are high and both clocks run at 25 MHz. In the ``capture`` mode ``scan_en`` is low and ``test_mode`` high, and the tester pulses ``clk`` and ``pclk`` at 25 MHz in separate capture cycles. The locked limits give the ``func`` and ``shift`` modes; ``signoff/ddm.toml`` gives the ``capture`` mode the ``shift`` mode's clock and port limits. A chain that changes clock domain does so through a lockup latch, and no chain ends on the first stage of a synchronizer. The scan ports exist in the RTL, with the outputs tied low until the flow stitches the chains.
 
 Clock gating is kept under scan. The clock gates are ``sg13g2_slgcp_1`` with ``scan_en`` on ``SCE``. The cell comes in one size, and the kit's fanout limit of eight binds on clocks, so no gate drives more than eight sinks. The spectrum array has two gates per bin row of each half, seven flip-flops each, which is 512 gates for its 3,584 flip-flops.
 

@@ -9,7 +9,7 @@ VIEWS_OUT ?= $(BUILD)/views
 VIEWS_PLATFORM ?= $(PLATFORM_DIR)
 VIEWS_ESTIMATE ?= 0
 VIEWS_CORNERS := slow typ fast
-VIEWS_MODES := func shift
+VIEWS_MODES := func shift capture
 VIEWS_ENV = VIEWS_ODB=$(VIEWS_ODB) VIEWS_DIR=$(VIEWS_OUT) VIEWS_PLATFORM=$(VIEWS_PLATFORM) \
 	VIEWS_CONSTRAINTS=constraints VIEWS_ESTIMATE=$(VIEWS_ESTIMATE)
 STA := sta -no_init -no_splash -threads 4 -exit
@@ -42,7 +42,7 @@ views:
 		$(addprefix $(VIEWS_OUT)/,ddm.lef ddm.v ddm_pg.v ddm.spef $(VIEWS_CORNERS:%=ddm_%.lib) $(VIEWS_MODES:%=ddm_%.sdc)) \
 		$(VIEWS_DEF)
 	@echo "views: check"
-	@$(VIEWS_ENV) VIEWS_CORNERS="$(VIEWS_CORNERS)" $(OPENROAD) flow/views_check.tcl
+	@$(VIEWS_ENV) VIEWS_CORNERS="$(VIEWS_CORNERS)" VIEWS_MODES="$(VIEWS_MODES)" $(OPENROAD) flow/views_check.tcl
 	@for mode in $(VIEWS_MODES); do \
 		for corner in $(VIEWS_CORNERS); do \
 			echo "views: stand-alone $$mode constraints, $$corner corner"; \
@@ -67,7 +67,7 @@ BAD_SDC_ENV = VIEWS_ODB=$(BAD_VIEWS_ODB) VIEWS_DIR=$(BAD_SDC)/views VIEWS_PLATFO
 	VIEWS_CONSTRAINTS=constraints VIEWS_ESTIMATE=1
 BAD_SDC_CHECK = VIEWS_PLATFORM=$(VIEWS_PLATFORM) VIEWS_MODE=func VIEWS_CORNER=slow VIEWS_REFERENCE=$(BAD_SDC)/views/work/sdc \
 	$(STA) flow/views_sdc_check.tcl
-BAD_VIEWS_CHECK = VIEWS_ODB=$(BAD_VIEWS_ODB) VIEWS_CORNERS=slow $(OPENROAD) flow/views_check.tcl
+BAD_VIEWS_CHECK = VIEWS_ODB=$(BAD_VIEWS_ODB) VIEWS_CORNERS=slow VIEWS_MODES=func $(OPENROAD) flow/views_check.tcl
 # top cell ddm holding one empty cell of each name given after the file
 WRITE_GDS = $(PYTHON_EXE) -c 'import sys, klayout.db as db; layout = db.Layout(); top = layout.create_cell("ddm"); \
 	[top.insert(db.CellInstArray(layout.create_cell(name).cell_index(), db.Trans())) for name in sys.argv[2:]]; \
@@ -142,7 +142,7 @@ bad-views:
 		'$$encoder addPoint 100000 100000' '$$encoder addPoint 100000 200000' '$$encoder end' \
 		'write_db $(BAD_VIEWS)/wired.odb' > $(BAD_VIEWS)/wired.tcl
 	@$(OPENROAD) $(BAD_VIEWS)/wired.tcl > $(BAD_VIEWS)/wired_db.log 2>&1 || { cat $(BAD_VIEWS)/wired_db.log; exit 1; }
-	@! VIEWS_PARTS=abstract VIEWS_ODB=$(BAD_VIEWS)/wired.odb VIEWS_DIR=$(BAD_SDC)/views VIEWS_CORNERS=slow \
+	@! VIEWS_PARTS=abstract VIEWS_ODB=$(BAD_VIEWS)/wired.odb VIEWS_DIR=$(BAD_SDC)/views VIEWS_CORNERS=slow VIEWS_MODES=func \
 		$(OPENROAD) flow/views_check.tcl > $(BAD_VIEWS)/wired.log 2>&1
 	@grep '^views: ' $(BAD_VIEWS)/wired.log
 	@grep -q 'views: FAIL 1 signal nets are wired on TopMetal1 (out_valid the first), which the obstruction check does not draw' \

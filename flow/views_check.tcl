@@ -6,7 +6,7 @@ proc fail {message} {
     puts "views: FAIL $message"
 }
 
-foreach name {VIEWS_ODB VIEWS_DIR VIEWS_CORNERS} {
+foreach name {VIEWS_ODB VIEWS_DIR VIEWS_CORNERS VIEWS_MODES} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         puts "views: FAIL $name is not set"
         exit 1
@@ -15,6 +15,7 @@ foreach name {VIEWS_ODB VIEWS_DIR VIEWS_CORNERS} {
 set odb [file normalize $::env(VIEWS_ODB)]
 set dir [file normalize $::env(VIEWS_DIR)]
 set corners $::env(VIEWS_CORNERS)
+set modes $::env(VIEWS_MODES)
 
 # parts to check, all by default
 set all_parts {views abstract layout netlist models}
@@ -34,7 +35,10 @@ set start [clock seconds]
 # every view present and not empty, and nothing else
 # The kit's extraction rules have one process corner, so one SPEF goes with every Liberty corner.
 if {"views" in $parts} {
-    set views {ddm.gds ddm.lef ddm.v ddm_pg.v ddm.spef ddm_func.sdc ddm_shift.sdc}
+    set views {ddm.gds ddm.lef ddm.v ddm_pg.v ddm.spef}
+    foreach mode $modes {
+        lappend views ddm_$mode.sdc
+    }
     foreach corner $corners {
         lappend views ddm_$corner.lib
     }
@@ -48,7 +52,7 @@ if {"views" in $parts} {
             fail "$dir holds [file tail $file], which is no hand-off view"
         }
     }
-    puts "views: [llength $views] views listed for corners [join $corners {, }]"
+    puts "views: [llength $views] views listed for modes [join $modes {, }] and corners [join $corners {, }]"
     if {[llength $failures]} {
         exit 1
     }

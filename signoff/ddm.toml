@@ -27,6 +27,31 @@ sdc = ["constraints/ddm_func.sdc"]
 name = "shift"
 sdc = ["constraints/ddm_shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/ddm_capture.sdc"]
+
+# Limits of the capture mode
+# The locked limits give the functional and the shift mode. Capture runs from the same tester clock as shift, so its
+# clocks and ports get the shift mode's limits: 40 ns periods, the same uncertainties, every port at 40% of the period.
+[[timing.clock]]
+name = ["clk"]
+modes = ["capture"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.26]
+
+[[timing.clock]]
+name = ["pclk"]
+modes = ["capture"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.6]
+
+[[timing.port]]
+name = ["*"]
+modes = ["capture"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
 # Memories
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
@@ -51,8 +76,8 @@ reason = "both resets assert asynchronously and release through ddm_reset_sync i
 [[crossing]]
 scheme = "other"
 from = ["rst_n", "presetn"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers, so the tester holds both resets static while it shifts"
+modes = ["shift", "capture"]
+reason = "test_mode bypasses the reset synchronizers, so the tester holds both resets static while it shifts and captures"
 
 # Level synchronizers, pclk into clk
 [[crossing]]
