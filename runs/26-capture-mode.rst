@@ -1,0 +1,144 @@
+Capture mode, and a release run from an empty build folder
+==========================================================
+
+The hand-off had constraints for the functional and the shift mode only. This record adds the scan capture mode to
+the constraints, the sign-off configuration and the views, times it on the signed-off database of ``runs/25``, and
+starts the release run from an empty build folder that ``runs/25`` did not have.
+
+The capture mode
+----------------
+
+``constraints/ddm_capture.sdc`` holds ``scan_en`` low and ``test_mode`` high, and runs ``clk`` and ``pclk`` at the
+shift mode's 40 ns with the same uncertainties and 40% port budgets. Between the two clocks it keeps the setup checks
+and drops the hold check on the functional ``D`` pins: the test program pulses the two clocks in separate capture
+cycles, so no flip-flop captures data that the other clock launched in the same cycle (``doc/integration.rst``,
+section Scan). The scan paths between the clocks, through the lockup latch, keep both checks.
+
+``signoff/ddm.toml`` gains the mode, gives the reset crossings of type ``other`` the modes ``shift`` and ``capture``,
+and gives the capture mode's clocks and ports the limits that the locked limits give the shift mode, since the locked
+limits name no capture mode. ``make views`` writes ``ddm_capture.sdc`` and checks it stand-alone at every corner, and
+``make check-place`` reads it on the placed block.
+
+The stage keys hashed ``constraints/*.sdc``. The Makefile now names the three files that the keys have always held
+(``KEY_SDC``), so the new file, which no stage reads, rebuilds nothing: every key of ``8173dbd`` is unchanged
+(``SYNTH_KEY`` 2a5928f8efa199e2, ``ROUTE_KEY`` 157eeda0ce1e53c7, ``ECO3_KEY`` 6ad78de815053c1a, ``GDS_KEY``
+3a58bdf0685dcdda, printed by make in both trees).
+
+Timing of the capture mode on the signed-off database
+------------------------------------------------------
+
+In a worktree of ``8173dbd`` with these changes, on the database of ``runs/25``:
+``signoff run signoff/ddm.toml --only corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,crossings -j 3``.
+Without the capture limits in ``signoff/ddm.toml``, every check but ``sdc`` passed, and ``sdc`` failed on the four
+capture items (period, uncertainty, input and output delay) that no limit covered:
+
+.. code-block:: text
+
+   PASS  crossings    12 of 12 items passed, 137 s
+   PASS  parasitics   3 of 3 items passed, 724 s
+   PASS  electrical   28 of 28 items passed, 724 s
+   PASS  slack        63 of 63 items passed, 728 s
+   PASS  corners      15 of 15 items passed, 728 s
+   PASS  exceptions   3 of 3 items passed, 1441 s
+   PASS  constrained  26 of 26 items passed, 1442 s
+   PASS  clocks       24 of 24 items passed, 1442 s
+   FAIL  sdc          26 of 30 items passed, 1443 s
+           fail period/capture: clk: 40 ns (at most 8.68, the design's target_ns, where no [[timing.clock]] gives its period_ns); ...
+   figures: period_ns=8.68 setup_slack_ns=0.081738 hold_slack_ns=0.029831 timed_endpoints=94064 exceptions=14 excepted_endpoints=588 max_delays_ns=8.68
+
+With the limits, ``signoff run signoff/ddm.toml --only sdc -j 3``:
+
+.. code-block:: text
+
+   PASS  sdc          30 of 30 items passed, 1308 s
+
+.. list-table:: Worst slack of each mode (ns), from the first run's ``report.json``
+   :header-rows: 1
+
+   * - Mode
+     - Setup slow
+     - Setup typ
+     - Setup fast
+     - Hold slow
+     - Hold typ
+     - Hold fast
+   * - func
+     - +0.081738
+     - +1.9284
+     - +2.7539
+     - +0.16751
+     - +0.086913
+     - +0.029838
+   * - shift
+     - +17.434
+     - +18.456
+     - +18.806
+     - +0.16772
+     - +0.086873
+     - +0.029831
+   * - capture
+     - +17.434
+     - +18.456
+     - +18.806
+     - +0.16751
+     - +0.086913
+     - +0.029838
+
+The capture mode's worst removal is +0.065 ns at the fast corner (``presetn`` to the first stage of the APB reset
+synchronizer), its worst recovery +17.924 ns at the slow corner. Its worst hold path is the functional mode's.
+
+Views
+-----
+
+``make views VIEWS_OUT=...`` on the same database wrote eleven views and passed every check: the withdrawn shape in
+twelve files (``check_withdrawn: PASS, 12 files free of RM_IHPSG13_1P_1024x64_c2_bm_bist``, the GDS with 221 cells),
+the read-back session, and each of the three SDC files stand-alone in a fresh OpenSTA at each corner, within 0.0000 ps
+of the block. ``ddm_capture.sdc`` is 3,881 bytes with 1,106 written commands. With ``ddm.spef`` at the kit's nominal
+rules, the functional SDC gives +0.475 ns of setup at the slow corner (sign-off, with 1.12 times the capacitance:
++0.082 ns) and +0.029 ns of hold at the fast corner. ``make bad-views`` still fails each bad input.
+
+Traced through that ``ddm.v`` from each ``scan_in`` port (a one-off script, not committed), the eight chains hold
+1,803, 1,802, 1,802, 1,803, 1,802, 1,802, 1,802 and 1,803 cells: the 14,418 scan flip-flops and the lockup latch.
+
+The corrected closing notes of sign-off
+---------------------------------------
+
+Sign-off's closing notes now say to write a block's timing view for each corner in a session of its own, and to write
+the views from an SDC without ``set_driving_cell``. ``make views`` already does both (``flow/views_corner.tcl``): one
+``openroad`` session reads one corner's Liberty files, and the model constraints leave out the driving cell. Nothing
+changed there.
+
+Release run from an empty build folder
+--------------------------------------
+
+A clean clone of ``8173dbd`` with an empty build folder started ``make eco3`` at 14:29. Its stage keys are those
+above, so ``make signoff`` at a later commit in that clone runs only GDS, the views, the checks and sign-off, as long
+as no input of an earlier stage changes. Stage times so far, from the keys' file times:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Ended
+     - Key
+   * - setup
+     - 14:34
+     - 8023254dac8771c0-c8d0bcbd82a77537
+   * - synthesis
+     - 14:36
+     - 2a5928f8efa199e2
+   * - floorplan
+     - 14:36
+     - 19c713bdbe9aee8e
+   * - placement
+     - 14:47
+     - 90f86035a0fd61b2
+   * - clock tree
+     - 14:49
+     - 5b72eb3f880a354c
+   * - global route
+     - 15:32
+     - 84ca679cb4772ac7
+   * - detailed route
+     - running at this commit
+     - 157eeda0ce1e53c7
