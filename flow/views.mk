@@ -56,8 +56,8 @@ views:
 
 # An unrouted database must stop the extraction, a missing macro Liberty file its corner, a GDS cell of the withdrawn
 # shape the withdrawn check, a hand-off SDC that sources a file or lacks a command the stand-alone check, and an
-# abstract with whole-block or missing obstructions on the top layers, a signal wire on TopMetal1 or a supply netlist
-# short of one instance the views check.
+# abstract with whole-block or missing obstructions on the top layers or without an input pin's antenna figures, a
+# signal wire on TopMetal1 or a supply netlist short of one instance the views check.
 BAD_VIEWS ?= $(BAD)/views
 BAD_VIEWS_ODB ?= $(PLACED_ODB)
 BAD_VIEWS_LIB := RM_IHPSG13_1P_256x48_c2_bm_bist_fast_1p32V_m55C.lib
@@ -135,6 +135,13 @@ bad-views:
 	@! VIEWS_PARTS=abstract VIEWS_DIR=$(BAD_VIEWS)/open $(BAD_VIEWS_CHECK) > $(BAD_VIEWS)/open.log 2>&1
 	@grep '^views: ' $(BAD_VIEWS)/open.log
 	@grep -q "views: FAIL ddm.lef leaves [0-9.]* um2 of the block's TopMetal1 shapes without obstruction or pin" $(BAD_VIEWS)/open.log
+	@echo "bad-views: abstract without the antenna figures of one input pin"
+	@mkdir -p $(BAD_VIEWS)/antenna
+	@sed '/^  PIN in_data\[0\]$$/,/^  END in_data\[0\]$$/{/ANTENNA/d}' $(BAD_SDC)/views/ddm.lef > $(BAD_VIEWS)/antenna/ddm.lef
+	@! cmp -s $(BAD_SDC)/views/ddm.lef $(BAD_VIEWS)/antenna/ddm.lef
+	@! VIEWS_PARTS=abstract VIEWS_DIR=$(BAD_VIEWS)/antenna $(BAD_VIEWS_CHECK) > $(BAD_VIEWS)/antenna.log 2>&1
+	@grep '^views: ' $(BAD_VIEWS)/antenna.log
+	@grep -q 'views: FAIL ddm.lef pin in_data\[0\] has no gate area, though it drives [1-9][0-9]* cell inputs' $(BAD_VIEWS)/antenna.log
 	@echo "bad-views: signal wire on TopMetal1, which the obstruction check does not draw"
 	@printf '%s\n' 'read_db $(BAD_VIEWS_ODB)' 'set wire [odb::dbWire_create [[ord::get_db_block] findNet out_valid]]' \
 		'set encoder [odb::dbWireEncoder]' '$$encoder begin $$wire' \

@@ -15,7 +15,7 @@ proc wrote {path} {
 set start [clock seconds]
 
 # check the settings and inputs
-foreach name {VIEWS_ODB VIEWS_GDS VIEWS_DIR} {
+foreach name {VIEWS_ODB VIEWS_GDS VIEWS_DIR VIEWS_PLATFORM} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         fail "$name is not set"
     }
@@ -23,6 +23,7 @@ foreach name {VIEWS_ODB VIEWS_GDS VIEWS_DIR} {
 set odb [file normalize $::env(VIEWS_ODB)]
 set gds [file normalize $::env(VIEWS_GDS)]
 set dir [file normalize $::env(VIEWS_DIR)]
+set platform [file normalize $::env(VIEWS_PLATFORM)]
 foreach file [list $odb $gds] {
     if {![file readable $file]} {
         fail "$file is missing"
@@ -126,6 +127,18 @@ foreach {layer body} $obs {
     append text "    LAYER $layer ;\n$body"
 }
 append text "  END\n$tail"
+
+# antenna figures of the signal pins (flow/views_antenna.tcl)
+source [file join [file dirname [info script]] views_antenna.tcl]
+set lef_files [lsort [glob -nocomplain -directory $platform/lef *.lef]]
+if {![llength $lef_files]} {
+    fail "$platform/lef holds no LEF file"
+}
+if {[catch {antenna_insert $text [antenna_statements $block $lef_files]} result]} {
+    fail "antenna figures: $result"
+}
+lassign $result text pins
+puts "views: ddm.lef antenna figures on $pins signal pins, from [llength $lef_files] LEF files"
 set handle [open $dir/ddm.lef w]
 puts -nonewline $handle $text
 close $handle

@@ -124,6 +124,64 @@ if {"abstract" in $parts} {
     }
     puts "views: ddm.lef [expr {$width / 1000.0}] by [expr {$height / 1000.0}] um, [llength $pins] pins, signal shapes on the edges: [join [lmap {side count} $edges {string cat "$side $count"}] {, }]"
 
+    # antenna figures: metal area on the pin's layer where the port's net is wired, a gate area that OpenROAD reads
+    # where an input drives a cell input other than a diode, and a diffusion area on every output
+    set handle [open $dir/ddm.lef]
+    set lef_text [read $handle]
+    close $handle
+    set counts [dict create metal 0 gate 0 diff 0]
+    foreach mterm [$master getMTerms] {
+        set name [$mterm getName]
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL" || [$bterm getSigType] ni {SIGNAL CLOCK}} continue
+        set net [$bterm getNet]
+        set first [string first "  PIN $name\n" $lef_text]
+        set last [string first "  END $name\n" $lef_text $first]
+        if {$first < 0 || $last < 0} {
+            fail "ddm.lef has no PIN section for $name"
+            continue
+        }
+        set section [string range $lef_text $first $last]
+        set pin_layer ""
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {$pin_layer eq ""} {
+                    set pin_layer [[$box getTechLayer] getName]
+                }
+            }
+        }
+        if {[$net getWire] ne "NULL"} {
+            if {[regexp "ANTENNAPARTIALMETALAREA (\\S+) LAYER $pin_layer ;" $section -> area] && $area > 0} {
+                dict incr counts metal
+            } else {
+                fail "ddm.lef pin $name has no metal area on its layer $pin_layer, though the block wires its net"
+            }
+        }
+        set gates 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] eq "INPUT" && [[$iterm getInst] getMaster] ne "NULL" &&
+                [[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
+                incr gates
+            }
+        }
+        if {[$bterm getIoType] eq "INPUT" && $gates} {
+            if {[$mterm hasDefaultAntennaModel] && [regexp {ANTENNAGATEAREA (\S+) } $section -> area] && $area > 0} {
+                dict incr counts gate
+            } else {
+                fail "ddm.lef pin $name has no gate area, though it drives $gates cell inputs"
+            }
+        }
+        if {[$bterm getIoType] eq "OUTPUT"} {
+            if {[regexp {ANTENNADIFFAREA (\S+) } $section -> area] && $area > 0} {
+                dict incr counts diff
+            } else {
+                fail "ddm.lef output pin $name has no diffusion area"
+            }
+        }
+    }
+    puts "views: ddm.lef antenna figures: metal area on [dict get $counts metal] pins, gate area on [dict get $counts gate] inputs,\
+        diffusion area on [dict get $counts diff] outputs"
+
     # abstract layers: obstructions on the routing layers, supply pins on TopMetal2
     set blocked {}
     foreach box [$master getObstructions] {
