@@ -100,6 +100,42 @@ rules, the functional SDC gives +0.475 ns of setup at the slow corner (sign-off,
 Traced through that ``ddm.v`` from each ``scan_in`` port (a one-off script, not committed), the eight chains hold
 1,803, 1,802, 1,802, 1,803, 1,802, 1,802, 1,802 and 1,803 cells: the 14,418 scan flip-flops and the lockup latch.
 
+Antenna figures in the abstract
+-------------------------------
+
+``write_abstract_lef`` gives the pins no antenna figures, so a chip's antenna check would see no gate behind an input
+of the block and no wire inside it. ``flow/views_antenna.tcl`` now adds them to ``ddm.lef`` in the form of the kit's
+SRAM abstracts: the net's wire area by metal layer, the diffusion area of drivers and diodes and the gate area of the
+driven inputs (``doc/integration.rst``, section Hand-off views). ``flow/views_block.tcl`` on the database of
+``runs/25``:
+
+.. code-block:: text
+
+   views: ddm.lef antenna figures on 363 signal pins, from 31 LEF files
+
+and ``flow/views_check.tcl`` (abstract part) on the result:
+
+.. code-block:: text
+
+   views: ddm.lef antenna figures: metal area on 363 pins, gate area on 190 inputs, diffusion area on 173 outputs
+   views: PASS, checked in 38 s
+
+The same check on a copy without the four antenna lines of ``in_data[0]`` fails, and ``make bad-views`` now has
+this case:
+
+.. code-block:: text
+
+   views: FAIL ddm.lef pin in_data[0] has no metal area on its layer Metal3, though the block wires its net
+   views: FAIL ddm.lef pin in_data[0] has no gate area, though it drives 1 cell inputs
+
+The wire areas per pin run from 3.7 to 160.9 um2 (median 11.4). They are the whole net's metal on each layer. For
+``in_data[100]`` the abstract gives 97.456 um2 of Metal2 and 4.112 um2 of Metal3 against 0.1807 um2 of gate, while
+``check_antennas -net in_data[100] -verbose`` on the block gives a Metal2 partial ratio of 0.81 and a Metal3 ratio of
+22.79 (4.12 um2): the long Metal2 stretch joins the gate only through Metal3, and the router's check counts it there
+only. The abstract's figures therefore err high, and a chip's check may ask for a diode that the block's side does
+not need. Only two nets were compared in this way: ``in_data[100]`` with ``check_antennas``, and ``in_data[0]``,
+whose figures (Metal3 17.76 um long at 0.2 um, 3.592 um2; Metal2 6.72 um, 1.384 um2) equal its decoded segments.
+
 The corrected closing notes of sign-off
 ---------------------------------------
 
