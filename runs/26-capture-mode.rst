@@ -87,6 +87,30 @@ With the limits, ``signoff run signoff/ddm.toml --only sdc -j 3``:
 The capture mode's worst removal is +0.065 ns at the fast corner (``presetn`` to the first stage of the APB reset
 synchronizer), its worst recovery +17.924 ns at the slow corner. Its worst hold path is the functional mode's.
 
+Whole sign-off with three modes
+-------------------------------
+
+In the same worktree at ``c0ed16e`` (the capture mode and the abstract's antenna figures), on the same database:
+``signoff run signoff/ddm.toml -j 3`` passed every check but ``record``, which failed on the three figures that the
+capture mode widens (``exceptions`` 14 against 10 in ``runs/signoff.csv``, ``excepted_endpoints`` 588 against 445,
+``timed_endpoints`` 94,064 against 62,710). ``signoff run signoff/ddm.toml --record -j 4`` then wrote
+``runs/signoff.csv``, which changes only in those three lines, and ended:
+
+.. code-block:: text
+
+   PASS  slack        63 of 63 items passed, 1996 s
+   PASS  sdc          30 of 30 items passed, 2530 s
+   PASS  drc          3 of 3 items passed, 2639 s
+   PASS  lvs          11 of 11 items passed, 2646 s
+   PASS  mutants      2 of 2 items passed, 3134 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   figures: bench_gate_cycles=127.42 bench_targets_per_gate=8 bench_latency_cycles=145 synth_cells=94722 die_area_um2=5.633e+06 core_area_um2=5.445e+06 cell_area_um2=2.1222e+06 wire_length_um=1.0984e+07 power_mw=165.8 period_ns=8.68 setup_slack_ns=0.081738 hold_slack_ns=0.029831 timed_endpoints=94064 exceptions=14 excepted_endpoints=588 max_delays_ns=8.68
+   SIGNOFF PASS ddm: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The run took about 55 minutes beside the release run's detailed route. Its other figures equal those of ``runs/25``:
+clock-pin slew 139.484 ps, IR drop 0.2385%, power 165.80 mW, mutants 93.3%. The database is that of ``runs/25``, made
+at ``7d71139``; the release run below rebuilds it from an empty build folder.
+
 Views
 -----
 
@@ -176,5 +200,14 @@ as no input of an earlier stage changes. Stage times so far, from the keys' file
      - 15:32
      - 84ca679cb4772ac7
    * - detailed route
-     - running at this commit
+     - 18:40
      - 157eeda0ce1e53c7
+   * - first ECO round
+     - running when this record was written
+     - cc0ade2e8104d25e
+
+The detailed route repeats that of ``runs/23`` pass for pass: 129,793, 90,895, 87,194, 10,265, 2,819, 1,134, 776, 715,
+681, 679, 303, 173 and 140 violations after the twelve passes, then the antenna round from 14,755 to 365 with 17
+antenna nets left (``ANT-0002``). It took 3 h 8 min, against 2 h 7 min in ``runs/23``, beside the sign-off runs and CI
+above. The clone's remaining stages are the three ECO rounds, GDS, the views, the checks and ``signoff run
+signoff/ddm.toml --record``, which ``make signoff`` runs at the release commit once the clone is brought to it.
