@@ -241,11 +241,11 @@ Each row is a run that reached a stage and decided something. Slack is at the sl
      - 0 router violations, 0 antenna nets, 0 slew and capacitance misses; SIGNOFF PASS, 29 checks
      - 122,026 placed cells, 78,509 logic cells
    * - ``26-capture-mode.rst``
-     - ``8173dbd`` with the capture mode (database of ``runs/25``)
+     - ``c0ed16e`` (database of ``runs/25``)
      - capture mode timed by sign-off, views
      - +0.082 (capture +17.434)
      - 0.000
      - +0.030 (capture +0.030)
      - 0
-     - sign-off's timing checks pass in all three modes; ``make views`` passes with ``ddm_capture.sdc``
+     - SIGNOFF PASS, 29 checks, in all three modes at ``c0ed16e``; ``make views`` passes with ``ddm_capture.sdc``
      - 122,026 placed cells, 78,509 logic cells
