@@ -38,7 +38,7 @@ Hand-off views
    * - ``ddm_capture.sdc``
      - Constraints of the scan capture mode
 
-``ddm.v`` leaves out the fill and decap cells, which have no signal pins, and keeps the antenna diodes, whose pins load the routed nets and appear in the SPEF. ``ddm_pg.v`` holds every instance that has supply pins in the layout, the fill and decap cells among them, each with its ``VDD`` and ``VSS`` connections, so you compare it with ``ddm.gds`` in LVS. ``make views`` checks that it has as many instances of each cell as the routed database. The timing models are written with the functional constraints less the input driving cells, each in a session of its own corner. ``make views`` also checks that no view, and no cell of the GDS, names the withdrawn SRAM shape ``RM_IHPSG13_1P_1024x64_c2_bm_bist``.
+``ddm.v`` leaves out the fill and decap cells, which have no signal pins, and keeps the antenna diodes, whose pins load the routed nets and appear in the SPEF. ``ddm_pg.v`` holds every instance that has supply pins in the layout, the fill and decap cells among them, each with its ``VDD`` and ``VSS`` connections, so you compare it with ``ddm.gds`` in LVS. ``make views`` checks that it has as many instances of each cell as the routed database. The timing models are written with the functional constraints less the input driving cells, each in a session of its own corner, since a model written with several corners loaded takes the slow corner's delays. ``make views`` checks that every clock-to-output arc of the fast model is shorter than in the typical model, and there than in the slow model, and that the fast clock insertion is shorter than the slow. ``make views`` also checks that no view, and no cell of the GDS, names the withdrawn SRAM shape ``RM_IHPSG13_1P_1024x64_c2_bm_bist``.
 
 Each signal pin of ``ddm.lef`` carries the antenna figures of what lies behind it, as the kit's SRAM abstracts do, so that your antenna check counts the block's side of each net: ``ANTENNAPARTIALMETALAREA`` for the block's own wire on the pin's net on each metal layer, ``ANTENNADIFFAREA`` for the drivers and antenna diodes on it, and ``ANTENNAGATEAREA`` (model ``OXIDE1``) for the cell inputs that it drives, the last two on the pin's layer. The wire areas are the whole net's metal on each layer, whether or not it joins the gates below that layer, so they err high: each segment counts with half a width of extension at both ends, each of the router's patches as the layer's minimum area, and the vias not at all. ``make views`` checks that every wired pin has a metal area on its layer, every input that drives a cell has a gate area that OpenROAD reads, and every output a diffusion area. The two inputs that drive nothing, ``pwdata[23]`` and ``pwdata[31]``, have none. The ``clk`` pin has 140.3 um2 of Metal3 behind it against a gate area of 1.45 um2 (``runs/26-capture-mode.rst``), so your wire to it must keep the ratio on Metal3 within the kit's limit with that area counted.
 

@@ -57,7 +57,8 @@ views:
 # An unrouted database must stop the extraction, a missing macro Liberty file its corner, a GDS cell of the withdrawn
 # shape the withdrawn check, a hand-off SDC that sources a file or lacks a command the stand-alone check, and an
 # abstract with whole-block or missing obstructions on the top layers or without an input pin's antenna figures, a
-# signal wire on TopMetal1 or a supply netlist short of one instance the views check.
+# signal wire on TopMetal1, a supply netlist short of one instance, a fast timing model with the slow corner's
+# delays or a model with an output arc that does not parse the views check.
 BAD_VIEWS ?= $(BAD)/views
 BAD_VIEWS_ODB ?= $(PLACED_ODB)
 BAD_VIEWS_LIB := RM_IHPSG13_1P_256x48_c2_bm_bist_fast_1p32V_m55C.lib
@@ -162,4 +163,24 @@ bad-views:
 	@grep '^views: ' $(BAD_VIEWS)/netlist.log
 	@grep -q 'views: FAIL ddm_pg.v has [0-9]* instances with supply pins, the database [0-9]*: sg13g2_[a-z0-9_]* [0-9]* of [0-9]*$$' \
 		$(BAD_VIEWS)/netlist.log
+	@echo "bad-views: fast timing model with the slow model's delays, and one with an output arc that does not parse"
+	@$(BAD_SDC_ENV) VIEWS_CORNER=slow $(OPENROAD) flow/views_corner.tcl > $(BAD_SDC)/slow.log 2>&1 || \
+		{ cat $(BAD_SDC)/slow.log; exit 1; }
+	@mkdir -p $(BAD_VIEWS)/mixed $(BAD_VIEWS)/unparsed
+	@for case in mixed unparsed; do ln -s $(abspath $(BAD_SDC))/views/ddm.spef $(BAD_VIEWS)/$$case/; done
+	@ln -s $(abspath $(BAD_SDC))/views/ddm_slow.lib $(BAD_VIEWS)/mixed/
+	@sed -e '1s/^library (ddm_slow)/library (ddm_fast)/' -e 's/^\(  nom_temperature *: \)125\.0;/\1-40.0;/' \
+		$(BAD_SDC)/views/ddm_slow.lib > $(BAD_VIEWS)/mixed/ddm_fast.lib
+	@! cmp -s $(BAD_SDC)/views/ddm_slow.lib $(BAD_VIEWS)/mixed/ddm_fast.lib
+	@! VIEWS_PARTS=models VIEWS_ODB=$(BAD_VIEWS_ODB) VIEWS_DIR=$(BAD_VIEWS)/mixed VIEWS_CORNERS="slow fast" VIEWS_MODES=func \
+		$(OPENROAD) flow/views_check.tcl > $(BAD_VIEWS)/mixed.log 2>&1
+	@grep '^views: ' $(BAD_VIEWS)/mixed.log
+	@grep -q 'views: FAIL ddm_fast.lib has [1-9][0-9]* clock-to-output arcs no shorter than in ddm_slow.lib, the first ' \
+		$(BAD_VIEWS)/mixed.log
+	@sed '/^    pin("out_valid") {$$/,/^    }$$/{/cell_rise(/,/}/d}' $(BAD_SDC)/views/ddm_slow.lib > $(BAD_VIEWS)/unparsed/ddm_slow.lib
+	@! cmp -s $(BAD_SDC)/views/ddm_slow.lib $(BAD_VIEWS)/unparsed/ddm_slow.lib
+	@! VIEWS_PARTS=models VIEWS_DIR=$(BAD_VIEWS)/unparsed $(BAD_VIEWS_CHECK) > $(BAD_VIEWS)/unparsed.log 2>&1
+	@grep '^views: ' $(BAD_VIEWS)/unparsed.log
+	@grep -q 'views: FAIL ddm_slow.lib pin out_valid has 1 rising_edge arcs, 0 of them with a readable cell_rise table' \
+		$(BAD_VIEWS)/unparsed.log
 	@echo "bad-views: every bad input failed"

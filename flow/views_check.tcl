@@ -6,6 +6,32 @@ proc fail {message} {
     puts "views: FAIL $message"
 }
 
+# Clock-to-output delays of a timing model's text: a dict from {pin clock} to the rise delay at the smallest load of
+# each output pin's rising_edge arcs. An output arc that does not parse is a failure.
+proc clock_to_output {text name} {
+    set arcs [dict create]
+    set starts [regexp -all -indices -inline {\n *pin\("[^"]+"\) \{} $text]
+    lappend starts [list [string length $text] [string length $text]]
+    foreach start [lrange $starts 0 end-1] next [lrange $starts 1 end] {
+        set section [string range $text [lindex $start 0] [expr {[lindex $next 0] - 1}]]
+        regexp {pin\("([^"]+)"\)} $section -> pin
+        if {![regexp {\n *direction : output;} $section]} {
+            continue
+        }
+        set count [regexp -all {timing_type : rising_edge;} $section]
+        set found [regexp -all -inline \
+            {related_pin : "([^"]+)";\s*timing_type : rising_edge;\s*cell_rise\([^)]*\) \{\s*index_1\("[^"]*"\);\s*values\("([-0-9.]+),} \
+            $section]
+        if {[llength $found] != 3 * $count} {
+            fail "$name pin $pin has $count rising_edge arcs, [expr {[llength $found] / 3}] of them with a readable cell_rise table"
+        }
+        foreach {all clock delay} $found {
+            dict set arcs [list $pin $clock] $delay
+        }
+    }
+    return $arcs
+}
+
 foreach name {VIEWS_ODB VIEWS_DIR VIEWS_CORNERS VIEWS_MODES} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         puts "views: FAIL $name is not set"
@@ -472,6 +498,7 @@ if {"models" in $parts} {
     # read every timing model back and compare its ports
     set temperatures [dict create slow 125 fast -40 typ 25]
     set insertion [dict create]
+    set outputs [dict create]
     foreach corner $corners {
         set file $dir/ddm_$corner.lib
         if {[catch {read_liberty $file} message]} {
@@ -555,6 +582,52 @@ if {"models" in $parts} {
             }
             dict set insertion $corner $clock $late
             puts "views: ddm_$corner.lib $clock insertion $early to $late ns (rise)"
+        }
+
+        # clock-to-output of every output arc at the table's smallest load
+        set arcs [clock_to_output $text ddm_$corner.lib]
+        dict set outputs $corner $arcs
+        set worst {}
+        dict for {arc delay} $arcs {
+            if {$worst eq "" || $delay > [lindex $worst 1]} {
+                set worst [list $arc $delay]
+            }
+        }
+        if {[dict size $arcs] == 0} {
+            fail "ddm_$corner.lib has no clock-to-output arc"
+        } else {
+            puts "views: ddm_$corner.lib [dict size $arcs] clock-to-output arcs, the longest [lindex $worst 1] ns\
+                ([join [lindex $worst 0] { from }])"
+        }
+    }
+
+    # A model written with several corners loaded takes the slow corner's delays, which would hide hold misses at the
+    # top: every arc must be shorter at the fast corner than at the typical one, and there than at the slow one.
+    set order {}
+    foreach corner {fast typ slow} {
+        if {[dict exists $outputs $corner]} {
+            lappend order $corner
+        }
+    }
+    foreach lower [lrange $order 0 end-1] higher [lrange $order 1 end] {
+        set low [dict get $outputs $lower]
+        set high [dict get $outputs $higher]
+        if {[lsort [dict keys $low]] ne [lsort [dict keys $high]]} {
+            fail "ddm_$lower.lib and ddm_$higher.lib have different clock-to-output arcs"
+            continue
+        }
+        set slower {}
+        dict for {arc delay} $low {
+            if {$delay >= [dict get $high $arc]} {
+                lappend slower "[join $arc { from }] $delay ns against [dict get $high $arc] ns"
+            }
+        }
+        if {[llength $slower]} {
+            fail "ddm_$lower.lib has [llength $slower] clock-to-output arcs no shorter than in ddm_$higher.lib, the\
+                first [lindex $slower 0]"
+        } else {
+            puts "views: every clock-to-output arc of ddm_$lower.lib is shorter than in ddm_$higher.lib\
+                ([dict size $low] arcs)"
         }
     }
 
