@@ -249,3 +249,12 @@ Each row is a run that reached a stage and decided something. Slack is at the sl
      - 0
      - SIGNOFF PASS, 29 checks, in all three modes at ``c0ed16e``; ``make views`` passes with ``ddm_capture.sdc``
      - 122,026 placed cells, 78,509 logic cells
+   * - ``27-release-run-from-empty-folder.rst``
+     - ``9344c68`` (release keys), ``e1e571e``
+     - release run from an empty build folder, to the detailed route (its antenna round when recorded); timing models' corner check
+     -
+     -
+     -
+     - 0
+     - 140 router violations after twelve passes, as ``runs/23``
+     -

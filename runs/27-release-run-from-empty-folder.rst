@@ -1,0 +1,109 @@
+Release run from an empty build folder, again, and the timing models' corner check
+===================================================================================
+
+The build folder of the release run of ``runs/26`` was gone at the start of this run, so no stage of that run could
+be reused. This record starts the release run once more from an empty build folder, gives how far it came and how
+long each stage took, and adds a check of the timing models against another corner's delays.
+
+Release run from an empty build folder
+--------------------------------------
+
+A clean clone of ``9344c68`` with an empty build folder started ``make signoff`` at 19:24. Its stage keys are those of
+release 1.0 (``runs/25``): ``SYNTH_KEY`` 2a5928f8efa199e2, ``ROUTE_KEY`` 157eeda0ce1e53c7, ``ECO_KEY``
+cc0ade2e8104d25e, ``ECO3_KEY`` 6ad78de815053c1a and ``GDS_KEY`` 3a58bdf0685dcdda, printed by make in the clone. No
+stage was run by hand and no database was edited outside ``make``. Stage times, from the keys' file times and the
+log (the clone ran beside two CI runs at low priority and the trials below):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Ended
+     - Time
+     - Key
+   * - setup
+     - 19:24
+     - under 1 min
+     - 8023254dac8771c0-c8d0bcbd82a77537
+   * - synthesis
+     - 19:26
+     - 2 min
+     - 2a5928f8efa199e2
+   * - floorplan
+     - 19:27
+     - 1 min
+     - 19c713bdbe9aee8e
+   * - placement
+     - 19:43
+     - 16 min
+     - 90f86035a0fd61b2
+   * - clock tree
+     - 19:46
+     - 3 min
+     - 5b72eb3f880a354c
+   * - global route
+     - 20:40
+     - 54 min (``Elapsed time: 53:54``)
+     - 84ca679cb4772ac7
+   * - detailed route
+     - running at 01:05
+     - 4 h 25 min so far
+     - 157eeda0ce1e53c7
+   * - first ECO round
+     - not started at 01:05
+     -
+     - cc0ade2e8104d25e
+
+The global route repeats that of ``runs/23``: 549 jumpers on 390 nets, then 368 and 26 diodes, and 0 antenna nets
+before the detailed route. The detailed route repeats its violation counts pass for pass: 129,793, 90,895, 87,194,
+10,265, 2,819, 1,134, 776, 715, 681, 679, 303 and 140 after the twelve passes; the antenna round, on the 257 antenna nets of ``ANT-0002``, then went from 14,755 to 3,762, 3,244, 996, 686 and 490 after six of its eight passes, as in ``runs/23``, which ended at 365. The first three passes took 39, 31 and 33 minutes here, where
+``runs/23`` routed all twelve passes and the antenna round in 2 h 7 min, so this machine routes more slowly.
+
+Why the release record is still missing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From an empty folder the flow takes, by the times of this run and of ``runs/24`` and ``runs/25``: 1 h 16 min to the
+global route, 4 h 25 min so far of detailed route, about 2 h 14 min for the first ECO round, about 1 h 45 min for the second
+and third rounds, and about 25 minutes for the GDS, the views and the checks and 30 to 55 minutes for ``signoff run
+--record``: about 11 hours in all, at the thread counts that the stage keys fix (12 routing threads). That is more
+than one working session here, so a single ``make signoff`` from an empty folder does not reach its record within
+one; the content keys let a later ``make signoff`` in the same clone go on from the last finished stage, when the
+build folder is still there.
+
+Timing models checked against another corner's delays
+-----------------------------------------------------
+
+A timing model written by ``write_timing_model`` with several corners loaded takes the slow corner's clock-to-output
+delays into the fast model, which hides hold misses at the top. The views write each corner in a session of its own;
+``make views`` now also checks it (``e1e571e``): every output pin's ``rising_edge`` arc must be shorter, at the
+table's smallest load, in the fast model than in the typical one and there than in the slow one, and an output arc
+whose ``cell_rise`` table does not parse fails the check.
+
+On the clock-tree database of this release run (``4_cts.odb``, placement estimates in place of extraction, ``make
+views VIEWS_ESTIMATE=1`` in a separate build folder), the check read the three models and passed:
+
+.. code-block:: text
+
+   views: ddm_slow.lib 173 clock-to-output arcs, the longest 4.45621 ns (scan_out[0] from clk)
+   views: ddm_typ.lib 173 clock-to-output arcs, the longest 3.50359 ns (scan_out[0] from clk)
+   views: ddm_fast.lib 173 clock-to-output arcs, the longest 2.96762 ns (scan_out[0] from clk)
+   views: every clock-to-output arc of ddm_fast.lib is shorter than in ddm_typ.lib (173 arcs)
+   views: every clock-to-output arc of ddm_typ.lib is shorter than in ddm_slow.lib (173 arcs)
+   views: PASS, checked in 2 s
+
+``make bad-views`` writes the slow model of the placed block, renames a copy of it to the fast corner, and removes
+the ``cell_rise`` table of ``out_valid`` from another copy. The check fails both (CI at ``e1e571e``):
+
+.. code-block:: text
+
+   views: FAIL ddm_fast.lib has 173 clock-to-output arcs no shorter than in ddm_slow.lib, the first irq from pclk ...
+   views: FAIL ddm_slow.lib pin out_valid has 1 rising_edge arcs, 0 of them with a readable cell_rise table
+
+The check has not run on the views of a routed database: the signed-off database of ``runs/25`` was in the lost
+build folder, and this release run had not reached its views when this record was written.
+
+CI
+--
+
+``.ci/run`` on a clean clone with an empty ``HOME``, at low priority beside the release run: ``9344c68`` gave 30
+passed, 0 failed in 46 min; ``e1e571e`` gave 30 passed, 0 failed in 51 min.
