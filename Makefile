@@ -106,11 +106,21 @@ ECO := ECO_PLATFORM=$(PLATFORM_DIR) ECO_IN=$(RESULTS)/5_route.odb ECO_OUT=$(RESU
 	ECO_DRT_PASSES=$(ECO_DRT_PASSES) ECO_ANTENNA_PASSES=$(ECO_ANTENNA_PASSES) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) ECO_PLAN=$(ECO_PLAN) ECO_FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" ECO_REPAIR=$(ECO_REPAIR) \
 	MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5
 
+# The steps of one ECO round, as the body of its stage: $(1) stage name, $(2) its key, $(3) its environment, $(4) its
+# script. The extraction, the repair and the plan are stages of their own under the round's key, each of which
+# forgets the steps after it when it runs, so that a round cut off in its route starts again at the route.
+define eco_steps
+STAGE_FORGET="$(1).repair $(1).plan" $(STAGE) $(1).extract $(2)-extract \
+	env $(3) ECO_STEP=extract openroad -no_init -no_splash -threads 8 -exit $(4) && \
+	STAGE_FORGET="$(1).plan" $(STAGE) $(1).repair $(2)-repair \
+	env $(3) ECO_STEP=repair openroad -no_init -no_splash -threads 8 -exit $(4) && \
+	{ [ $(ECO_PLAN) = 0 ] || $(STAGE) $(1).plan $(2)-plan \
+	env $(3) ECO_STEP=plan openroad -no_init -no_splash -threads 8 -exit $(4); } && \
+	$(3) ECO_STEP=route openroad -no_init -no_splash -threads $(DRT_THREADS) -exit $(4)
+endef
+
 eco: route
-	@$(STAGE) eco $(ECO_KEY) bash -c '$(ECO) ECO_STEP=extract openroad -no_init -no_splash -threads 8 -exit flow/eco.tcl && \
-		$(ECO) ECO_STEP=repair openroad -no_init -no_splash -threads 8 -exit flow/eco.tcl && \
-		{ [ $(ECO_PLAN) = 0 ] || $(ECO) ECO_STEP=plan openroad -no_init -no_splash -threads 8 -exit flow/eco.tcl; } && \
-		$(ECO) ECO_STEP=route openroad -no_init -no_splash -threads $(DRT_THREADS) -exit flow/eco.tcl && \
+	@$(STAGE) eco $(ECO_KEY) bash -c '$(call eco_steps,eco,$(ECO_KEY),$(ECO),flow/eco.tcl) && \
 		cp $(RESULTS)/5_route.sdc $(RESULTS)/6_1_fill.sdc'
 	scripts/check_withdrawn $(RESULTS)/6_1_fill.odb
 
@@ -121,10 +131,7 @@ define eco_round
 	@mkdir -p $(3)
 	@if [ "$$(cat $(3)/input.key 2>/dev/null)" != "$$(cat $(BUILD)/keys/$(2))" ]; then \
 		cp $(RESULTS)/6_1_fill.odb $(3)/input.odb && cat $(BUILD)/keys/$(2) > $(3)/input.key; fi
-	@$(STAGE) $(1) $(4) bash -c '$(5) ECO_STEP=extract openroad -no_init -no_splash -threads 8 -exit $(6) && \
-		$(5) ECO_STEP=repair openroad -no_init -no_splash -threads 8 -exit $(6) && \
-		{ [ $(ECO_PLAN) = 0 ] || $(5) ECO_STEP=plan openroad -no_init -no_splash -threads 8 -exit $(6); } && \
-		$(5) ECO_STEP=route openroad -no_init -no_splash -threads $(DRT_THREADS) -exit $(6)'
+	@$(STAGE) $(1) $(4) bash -c '$(call eco_steps,$(1),$(4),$(5),$(6))'
 	scripts/check_withdrawn $(RESULTS)/6_1_fill.odb
 endef
 
