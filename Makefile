@@ -422,9 +422,11 @@ bad-antenna-gap:
 	@awk '/^Net: / { count++ } count < $(GAP_CASE_NETS)' $(GAP_CASE)/drt_antennas_main.log > $(BAD_GAP)/drt_antennas_main.log
 	@$(call BAD_GAP_RUN,short,FAIL .*7 violated nets, the router counted 8)
 
-# the whole flow to GDS, the hand-off views, the project's own checks and the sign-off command
+# the whole flow to GDS, the hand-off views, the project's own checks, the read-port bench (the rebanked reads and
+# every gate's first header against the model, cycle for cycle) and the sign-off command
 signoff: gds
 	$(MAKE) --no-print-directory views
+	$(MAKE) --no-print-directory read-port
 	$(MAKE) --no-print-directory check-final
 	$(MAKE) --no-print-directory scan-shift SCAN_ODB=$(FINAL_ODB)
 	$(MAKE) --no-print-directory xprop
