@@ -70,6 +70,37 @@ than one working session here, so a single ``make signoff`` from an empty folder
 one; the content keys let a later ``make signoff`` in the same clone go on from the last finished stage, when the
 build folder is still there.
 
+The detailed route, again, and the first ECO round's first steps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The session that ran the stages above ended in the antenna round, which stopped the route stage before it wrote its
+key. The build folder was still there at the start of the next session, with the keys of every stage up to the
+global route. ``make signoff`` in the same clone, brought to ``dcea69d`` (the same keys), started at 01:51: every
+stage up to the global route read "inputs unchanged", and the route stage ran again from the global route, since it
+had no key. It ended at 06:23 (``Elapsed time: 4:31:50`` for the detailed route, 11 s for the fill cells). Its counts
+repeat the first attempt's and those of ``runs/23`` pass for pass: 129,793 after pass 0 to 140 after the twelve
+passes (main route written at 05:30), then the antenna round on the 257 nets of ``GRT-0012``, 14,755 to 404 after
+seven passes and 365 after the eighth (its ``detailed_route`` took 3,133 s), leaving 17 nets and 18 pins for
+``check_antennas``, as in ``runs/23``.
+
+The ECO's extraction, repair and plan are stages of their own from ``449ea81``, under the round's key (``ECO_KEY``
+cc0ade2e8104d25e unchanged), so that a round cut off in its detailed route starts again there. When the route key
+was written, the running ``make`` was stopped and started again at ``393db97``, which also adds the read-port bench to
+``make signoff``. The first ECO round's first three steps then ran by 06:33 and repeat ``runs/24`` figure for
+figure:
+
+.. code-block:: text
+
+   eco: before: setup -1.062 ns (TNS -9.951, slow), hold 0.002 ns (fast), hold 0.136 ns (slow)
+   eco: after repair, estimated: setup 0.101 ns (TNS 0.000, slow), hold 0.030 ns (fast), hold 0.163 ns (slow)
+   eco: 280 cells new, moved or resized, 463 nets touched, 353 wires removed
+   eco: planned global route: 353 rebuilt nets, 96950 um before, 67140 um now (0.69x), 36 of them over 1.5x
+
+The round's detailed route (about 1 h 30 min in ``runs/24``, then its antenna rounds) was running when this session
+had to land, so the clone has the keys of every stage to the route and of the round's first three steps, and no
+``eco`` key. Left to run: the first round's route, the second and third rounds (about 1 h 45 min), the GDS, views and
+checks (about 25 min) and ``signoff run --record`` (30 to 55 min), about 4 h 30 min in all.
+
 Timing models checked against another corner's delays
 -----------------------------------------------------
 
@@ -106,4 +137,5 @@ CI
 --
 
 ``.ci/run`` on a clean clone with an empty ``HOME``, at low priority beside the release run: ``9344c68`` gave 30
-passed, 0 failed in 46 min; ``e1e571e`` gave 30 passed, 0 failed in 51 min.
+passed, 0 failed in 46 min; ``e1e571e`` gave 30 passed, 0 failed in 51 min; ``393db97`` gave 30 passed, 0 failed in
+55 min.

@@ -250,11 +250,11 @@ Each row is a run that reached a stage and decided something. Slack is at the sl
      - SIGNOFF PASS, 29 checks, in all three modes at ``c0ed16e``; ``make views`` passes with ``ddm_capture.sdc``
      - 122,026 placed cells, 78,509 logic cells
    * - ``27-release-run-from-empty-folder.rst``
-     - ``9344c68`` (release keys), ``e1e571e``
-     - release run from an empty build folder, to the detailed route (its antenna round when recorded); timing models' corner check
-     -
-     -
-     -
+     - ``9344c68`` and ``393db97`` (release keys), ``e1e571e``
+     - release run from an empty build folder: the detailed route, run again in a second session, and the first ECO round's extraction, repair and plan; timing models' corner check
+     - -1.062 before the ECO; +0.101 estimated after its repair
+     - -9.951; 0.000 estimated
+     - +0.002; +0.030 estimated
      - 0
-     - 140 router violations after twelve passes, as ``runs/23``
+     - 365 router violations and 17 antenna nets after the route's antenna round, as ``runs/23``
      -
