@@ -330,10 +330,22 @@ write_db $work/routed.odb
 # Repair the antenna misses of the new routes, and route again with a bound of its own, for up to
 # ECO_ANTENNA_ROUNDS rounds. One round left 11 nets on the route of a1a1d88 (runs/22), and each round starts from a
 # clean route, so it ends in a few passes. The repair must allow the global route's congestion too, or the detailed
-# router refuses the guides (DRT-0352).
+# router refuses the guides (DRT-0352). A round ends the loop when it puts in no diode: the installed
+# repair_antennas returns the diodes put in since the session started, not in the call (runs/27), so the loop counts
+# the block's antenna cells instead.
+proc antenna_cells {} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} { incr count }
+    }
+    return $count
+}
 for {set round 1} {$round <= $::env(ECO_ANTENNA_ROUNDS)} {incr round} {
-    if {![repair_antennas -iterations 1 -allow_congestion]} break
-    puts "eco: antenna round $round"
+    set diodes [antenna_cells]
+    repair_antennas -iterations 1 -allow_congestion
+    set added [expr {[antenna_cells] - $diodes}]
+    puts "eco: antenna round $round: $added diodes"
+    if {$added == 0} break
     detailed_route -output_drc $work/eco_antenna_drc_$round.rpt -output_maze $work/maze_antenna_$round.log -verbose 1 \
         -droute_end_iter $::env(ECO_ANTENNA_PASSES)
 }
