@@ -101,6 +101,47 @@ had to land, so the clone has the keys of every stage to the route and of the ro
 ``eco`` key. Left to run: the first round's route, the second and third rounds (about 1 h 45 min), the GDS, views and
 checks (about 25 min) and ``signoff run --record`` (30 to 55 min), about 4 h 30 min in all.
 
+The first ECO round's route and the second round, in a third session
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The build folder lasted into a third session. ``make signoff`` in the same clone, at ``f703bcd`` (the same keys),
+started at 07:32; every stage up to the round's plan read "inputs unchanged", and the first round's detailed route
+ran again from its plan. Its violation counts repeat those of ``runs/24``: 11,642 after pass 0, 666 after pass 3, 78
+after pass 12 and 0 after pass 18, with the 353 rebuilt nets at 0.73 times their old length (25 over 1.5 times). Its
+late passes ran on one thread (pass 11: 12 min 33 s of processor time in 12 min 34 s), and the route took about
+2 h 50 min, against about 1 h 30 min in ``runs/24``. The three antenna rounds put in 14, 6 and 1 diodes, each ending
+at 0 router violations, and ``check_antennas`` then found 0 nets and 0 pins. The round's own extraction read:
+
+.. code-block:: text
+
+   eco: after: setup -0.417 ns (TNS -2.195, slow), hold 0.030 ns (fast), hold 0.164 ns (slow)
+
+as in ``runs/24``; the round's key was written at 11:23. The second round's extraction, repair and plan ran by 11:32
+and repeat ``runs/24``: -0.417 ns (TNS -2.195) before, setup +0.103 ns and hold +0.030 ns estimated after the
+repair, 115 cells and 186 nets touched, 165 wires removed, and the 165 planned nets at 0.82 times their old length
+(15 over 1.5 times). Its detailed route went 5,874, 2,741, 2,539, 300, 157, 96 and 0 after pass 6, as in ``runs/24``,
+with the rebuilt nets at 0.87 times their old length (10 over 1.5 times); its first antenna round put in 4 diodes.
+Its second antenna round was running when the machine was restarted at about 12:50, which ended the run and, with
+it, the build folder. The session landed nothing, so this record and the fix below are written in the session
+after it.
+
+Why the ECO's antenna rounds run on
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/eco.tcl`` up to ``f703bcd`` ends its antenna loop when ``repair_antennas`` returns 0. A probe on this
+release run's routed database (``5_2_route.odb``, two threads, not committed) called it twice in one OpenROAD
+session: the first call found 17 antenna nets and printed "Inserted 26 diodes" and returned 26; after it
+``check_antennas`` found 0; the second call found 1 violation (``GRT-0012``), printed "Inserted 2 diodes" and returned
+28. The installed command returns the diodes put in since the session started, not in the call (its Tcl procedure
+returns the count of ``grt::repair_antennas``), so once a round has put in a diode every later round runs a whole
+detailed route, whether or not it put in another. ``flow/drt_antennas.tcl`` calls it once a session and is not
+affected. From ``b9d3be1`` the loop counts the block's antenna cells (master class ``CORE_ANTENNACELL``) before and
+after each call and ends when a call adds none; a trial on a block made of two diodes and one inverter counted 0
+and then 2. The fix changes every ECO round's key. By the counts above and those of ``runs/24`` and ``runs/25``,
+the first round's three rounds each put in diodes and run as before, and the second and third rounds lose the two
+rounds that put in nothing, each a detailed route with nothing to repair. Whether the rounds' final databases then
+repeat the figures of ``runs/24`` and ``runs/25`` is for the next release run to show (``runs/28``).
+
 Timing models checked against another corner's delays
 -----------------------------------------------------
 

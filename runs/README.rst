@@ -250,11 +250,20 @@ Each row is a run that reached a stage and decided something. Slack is at the sl
      - SIGNOFF PASS, 29 checks, in all three modes at ``c0ed16e``; ``make views`` passes with ``ddm_capture.sdc``
      - 122,026 placed cells, 78,509 logic cells
    * - ``27-release-run-from-empty-folder.rst``
-     - ``9344c68`` and ``393db97`` (release keys), ``e1e571e``
-     - release run from an empty build folder: the detailed route, run again in a second session, and the first ECO round's extraction, repair and plan; timing models' corner check
-     - -1.062 before the ECO; +0.101 estimated after its repair
-     - -9.951; 0.000 estimated
-     - +0.002; +0.030 estimated
+     - ``9344c68``, ``393db97`` and ``f703bcd`` (release keys), ``e1e571e``
+     - release run from an empty build folder: the detailed route, run again in a second session, the first ECO round and the second round's first steps in a third, ended by a machine restart; the cause of the ECO's idle antenna rounds; timing models' corner check
+     - -1.062 before the ECO; -0.417 after its first round; +0.103 estimated after the second round's repair
+     - -9.951; -2.195; 0.000 estimated
+     - +0.002; +0.030
      - 0
-     - 365 router violations and 17 antenna nets after the route's antenna round, as ``runs/23``
+     - 365 router violations and 17 antenna nets after the route's antenna round, as ``runs/23``; 0 after the first ECO round
+     -
+   * - ``28-release-run-with-fixed-antenna-rounds.rst``
+     - ``b9d3be1``
+     - release run from an empty build folder with the fixed ECO antenna rounds
+     - running
+     -
+     -
+     -
+     -
      -
