@@ -56,8 +56,9 @@ log (the clone ran beside two CI runs at low priority and the trials below):
 
 The global route repeats that of ``runs/23``: 549 jumpers on 390 nets, then 368 and 26 diodes, and 0 antenna nets
 before the detailed route. The detailed route repeats its violation counts pass for pass: 129,793, 90,895, 87,194,
-10,265, 2,819, 1,134, 776, 715, 681, 679, 303 and 140 after the twelve passes; the antenna round, on the 257 antenna nets of ``ANT-0002``, then went from 14,755 to 3,762, 3,244, 996, 686 and 490 after six of its eight passes, as in ``runs/23``, which ended at 365. The first three passes took 39, 31 and 33 minutes here, where
-``runs/23`` routed all twelve passes and the antenna round in 2 h 7 min, so this machine routes more slowly.
+10,265, 2,819, 1,134, 776, 715, 681, 679, 303, 173 and 140 after its thirteen passes (iterations 0 to 12 of
+``-droute_end_iter 12``); the antenna round, on the 257 antenna nets of ``ANT-0002``, then went from 14,755 to 3,762, 3,244, 996, 686 and 490 after six of its eight passes, as in ``runs/23``, which ended at 365. The first three passes took 39, 31 and 33 minutes here, where
+``runs/23`` routed all thirteen passes and the antenna round in 2 h 7 min, so this machine routes more slowly.
 
 Why the release record is still missing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -78,8 +79,8 @@ key. The build folder was still there at the start of the next session, with the
 global route. ``make signoff`` in the same clone, brought to ``dcea69d`` (the same keys), started at 01:51: every
 stage up to the global route read "inputs unchanged", and the route stage ran again from the global route, since it
 had no key. It ended at 06:23 (``Elapsed time: 4:31:50`` for the detailed route, 11 s for the fill cells). Its counts
-repeat the first attempt's and those of ``runs/23`` pass for pass: 129,793 after pass 0 to 140 after the twelve
-passes (main route written at 05:30), then the antenna round on the 257 nets of ``GRT-0012``, 14,755 to 404 after
+repeat the first attempt's and those of ``runs/23`` pass for pass: 129,793 after pass 0 to 140 after the
+thirteenth (main route written at 05:30), then the antenna round on the 257 nets of ``GRT-0012``, 14,755 to 404 after
 seven passes and 365 after the eighth (its ``detailed_route`` took 3,133 s), leaving 17 nets and 18 pins for
 ``check_antennas``, as in ``runs/23``.
 

@@ -15,5 +15,93 @@ signoff`` at 12:47. Its stage keys, printed by make in the clone: ``SYNTH_KEY`` 
 ``ECO3_KEY`` 6071058fe98d0cb6 and ``GDS_KEY`` 1c48b911757e4b90. No stage was run by hand and no database was edited
 outside ``make``.
 
-The stages that have ended are given below with their times, from the keys' file times and the log; the record is
-brought up to date as the run goes on.
+Stage times, from the keys' and results' file times and the log (CI ran beside it from 12:47 to 13:17 at low
+priority):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Ended
+     - Time
+     - Key
+   * - setup
+     - 12:47
+     - under 1 min
+     - 8023254dac8771c0-c8d0bcbd82a77537
+   * - synthesis
+     - 12:49
+     - 2 min
+     - 2a5928f8efa199e2
+   * - floorplan
+     - 12:50
+     - 1 min
+     - 19c713bdbe9aee8e
+   * - placement
+     - 12:58
+     - 9 min
+     - 90f86035a0fd61b2
+   * - clock tree
+     - 13:00
+     - 2 min
+     - 5b72eb3f880a354c
+   * - global route
+     - 13:33
+     - 33 min (``Elapsed time: 33:04``)
+     - 84ca679cb4772ac7
+   * - detailed route and fill cells
+     - 17:03
+     - 3 h 30 min (``Elapsed time: 3:29:41`` for the route, 13 s for the fill cells)
+     - 157eeda0ce1e53c7
+   * - first ECO round: extraction, repair, plan
+     - 17:14
+     - 11 min
+     - a94dddfa1cee9f9a-extract, -repair, -plan
+   * - first ECO round: detailed route and antenna rounds
+     - running at 18:20
+     -
+     - a94dddfa1cee9f9a
+
+This machine routes faster than that of ``runs/27``: the detailed route's first pass took 21 min 30 s here against
+39 min there, and the whole route stage 3 h 30 min against 4 h 32 min.
+
+The global route repeats ``runs/23`` and ``runs/27``: 603 antenna violations, 549 jumpers on 390 nets, 222 violations
+and 368 diodes, 17 violations and 5 jumpers on 4 nets, 13 violations and 26 diodes, then 0. The detailed route repeats
+its violation counts pass for pass through the main route:
+
+.. code-block:: text
+
+   129,793  90,895  87,194  10,265  2,819  1,134  776  715  681  679  303  173  140
+
+(main route written at 16:09). Its antenna round (``ANT-0002``: 257 nets, 266 pins; 417 diodes) then went 14,755,
+3,762, 3,244, 996, 686, 490, 404, 367 and 365 after its nine passes (iterations 0 to 8 of ``-droute_end_iter 8``), and
+ended at 365, as ``runs/23`` and ``runs/27`` did (its ``detailed_route`` took 3,158 s). ``check_antennas`` then found 17 nets and 18 pins, as before, and
+533,860 fill cells went in.
+
+The first ECO round's extraction, repair and plan read the same figures as ``runs/24`` and ``runs/27``:
+
+.. code-block:: text
+
+   eco: before: setup -1.062 ns (TNS -9.951, slow), hold 0.002 ns (fast), hold 0.136 ns (slow)
+   eco: after repair, estimated: setup 0.101 ns (TNS 0.000, slow), hold 0.030 ns (fast), hold 0.163 ns (slow)
+   eco: 280 cells new, moved or resized, 463 nets touched, 353 wires removed
+   eco: planned global route: 353 rebuilt nets, 96950 um before, 67140 um now (0.69x), 36 of them over 1.5x
+
+The round's detailed route started at 17:15.
+
+What is left, and why the record is still missing
+-------------------------------------------------
+
+When this record was written the first round's detailed route was running. Left to run: that route and its antenna
+rounds, the second and third rounds, the GDS, the views with their checks, the read-port bench, the checks on the
+final database and ``signoff run signoff/ddm.toml --record``. By the times of ``runs/27`` scaled to this machine that
+is about four hours, which is past the end of this session; the record depends on the build folder lasting until a
+later ``make signoff`` in the same clone ends it. The ECO rounds' antenna loop of ``b9d3be1`` has therefore not yet
+run on this block; its first round, by the counts of ``runs/24`` and ``runs/27``, puts in diodes in each of its three
+rounds and so runs as before.
+
+CI
+--
+
+``.ci/run`` on a clean clone of ``a1686f5`` with an empty ``HOME``, at low priority beside the release run: 30 passed,
+0 failed, from 12:47 to 13:17 (30 min).

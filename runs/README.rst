@@ -260,10 +260,10 @@ Each row is a run that reached a stage and decided something. Slack is at the sl
      -
    * - ``28-release-run-with-fixed-antenna-rounds.rst``
      - ``b9d3be1``
-     - release run from an empty build folder with the fixed ECO antenna rounds
-     - running
-     -
-     -
-     -
-     -
+     - release run from an empty build folder with the fixed ECO antenna rounds: to the first ECO round's route
+     - -1.062 before the ECO; +0.101 estimated after its repair
+     - -9.951; 0.000 estimated
+     - +0.002; +0.030 estimated
+     - 0
+     - 365 router violations and 17 antenna nets after the route's antenna round, as ``runs/23`` and ``runs/27``
      -
