@@ -58,7 +58,7 @@ priority):
      - 11 min
      - a94dddfa1cee9f9a-extract, -repair, -plan
    * - first ECO round: detailed route and antenna rounds
-     - running at 18:20
+     - running at 18:15
      -
      - a94dddfa1cee9f9a
 
@@ -87,7 +87,9 @@ The first ECO round's extraction, repair and plan read the same figures as ``run
    eco: 280 cells new, moved or resized, 463 nets touched, 353 wires removed
    eco: planned global route: 353 rebuilt nets, 96950 um before, 67140 um now (0.69x), 36 of them over 1.5x
 
-The round's detailed route started at 17:15.
+The round's detailed route started at 17:15. Its counts after its first nine passes, 11,642, 5,461, 5,056, 666, 325,
+272, 244, 232 and 230 by 18:09, agree with the two that ``runs/27`` gives from ``runs/24`` (11,642 after pass 0 and
+666 after pass 3); there it reached 78 after pass 12 and 0 after pass 18.
 
 What is left, and why the record is still missing
 -------------------------------------------------
@@ -103,5 +105,7 @@ rounds and so runs as before.
 CI
 --
 
-``.ci/run`` on a clean clone of ``a1686f5`` with an empty ``HOME``, at low priority beside the release run: 30 passed,
-0 failed, from 12:47 to 13:17 (30 min).
+``.ci/run`` on a clean clone with an empty ``HOME``, at low priority beside the release run: ``a1686f5`` gave 30
+passed, 0 failed, from 12:47 to 13:17 (30 min); ``62efa9b``, with ``FLOW_HOME`` and ``PDK_ROOT`` unset so that the
+script's own defaults were used, gave 30 passed, 0 failed, from 17:15 to 17:59 (44 min). The later commits change
+``README.rst`` and ``runs/`` only.
