@@ -117,7 +117,7 @@ The engine reads a record's four bins in the four cycles after its header, and t
 
 The throughput is one range gate every 128 cycles with up to eight targets, which is 40 output words in 128 cycles. The workload run of the testbench measures it as ``gate_cycles``, ``targets_per_gate`` and ``latency_cycles``.
 
-The read-port build of the testbench (``make read-port``) checks this timeline in the full block. It compares every read request of the spectra buffer, its grant and its returned word with the reference model in every cycle, and the cycle of each gate's first header. A read or a header moved by one cycle fails it (``make bad-bench``). The figures below come from ``make ci`` on a clean clone of ``15ed508``.
+The read-port build of the testbench (``make read-port``) checks this timeline in the full block. It compares every read request of the spectra buffer, its grant and its returned word with the reference model in every cycle, and the cycle of each gate's first header. A read or a header moved by one cycle fails it (``make bad-bench``). The figures below come from ``make ci`` on a clean clone of ``15ed508``, and ``make signoff`` of release 1.0 gave the same in its record (``runs/28-release-run-with-fixed-antenna-rounds.rst``): 2,116 read requests and the first headers of 62 gates compared, latency 145 to 2,076 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -495,4 +495,4 @@ Sizing
 
 The sizing parameter is ``GUARD_TAPS``, from 1 to 4, planned at 2. Each guard tap adds one 128-way 14-bit select with its pipeline, about 2,200 cells in the unit synthesis of the matcher (11,547, 13,759, 16,085 and 18,151 cells for one to four taps). ``GUARD_TAPS`` takes the value whose total cell count lies nearest 31,000, and throughput does not depend on the choice. The first synthesis of the whole block gives 77,910 logic cells with one guard tap, above 31,000 for every value, so ``GUARD_TAPS`` is 1. The exact resolver takes 36,803 of them. The counts per unit are recorded in ``runs/``.
 
-The planned size of the block is therefore about 78,000 logic cells at one guard tap, because of the exact resolver. Synthesis of the RTL with the resolver's per-group candidate copies (``make synth`` at ``f792ebb``) gives 78,518 logic cells, which are the 94,731 cells less 16,179 buffers and 34 tie cells, and 37,391 of them are in the resolver. The outline stays the one fixed at RTL freeze, a core of 3,304.32 x 1,651.86 um in a die of 3,339.32 x 1,686.86 um, so this netlist fills the core to 53.4%.
+The planned size of the block is therefore about 78,000 logic cells at one guard tap, because of the exact resolver. Synthesis of the RTL with the resolver's per-group candidate copies (``make synth`` at ``f792ebb``) gives 78,518 logic cells, which are the 94,731 cells less 16,179 buffers and 34 tie cells, and 37,391 of them are in the resolver. The outline stays the one fixed at RTL freeze, a core of 3,304.32 x 1,651.86 um in a die of 3,339.32 x 1,686.86 um, so this netlist fills the core to 53.4%. In the release run (``runs/28-release-run-with-fixed-antenna-rounds.rst``) sign-off's size check counts 78,509 logic cells (94,722 cells less buffers and ties) in the final synthesis, at most 93,000.

@@ -259,11 +259,11 @@ Each row is a run that reached a stage and decided something. Slack is at the sl
      - 365 router violations and 17 antenna nets after the route's antenna round, as ``runs/23``; 0 after the first ECO round
      -
    * - ``28-release-run-with-fixed-antenna-rounds.rst``
-     - ``b9d3be1``
-     - release run from an empty build folder with the fixed ECO antenna rounds: to the first ECO round's route
-     - -1.062 before the ECO; +0.101 estimated after its repair
-     - -9.951; 0.000 estimated
-     - +0.002; +0.030 estimated
+     - ``b9d3be1`` (release keys; the clone at ``5e0ce6a`` for its second command)
+     - release 1.0: ``make signoff`` from an empty build folder through the three ECO rounds (the fixed antenna loop's first run), GDS, views, read-port bench and ``signoff run --record``, over two sessions; SIGNOFF PASS, 29 checks
+     - -1.062 before the ECO; -0.417, +0.002 and +0.082 after its three rounds; +0.081738 in sign-off
+     - -9.951; -2.195; 0.000
+     - +0.002; +0.030 after the rounds; +0.029838 in sign-off
      - 0
-     - 365 router violations and 17 antenna nets after the route's antenna round, as ``runs/23`` and ``runs/27``
-     -
+     - 0 router violations, 0 antenna nets, 0 DRC, LVS clean
+     - 2,122,182
