@@ -250,6 +250,23 @@ Figures of the record (``build/signoff/ddm/report.json`` of the run), each the s
    * - power (typical corner, workload)
      - 165.8 mW, of it 78.6 mW in the clock tree, 7.9 mW in the macros, 0.035 mW leakage
 
+The release bars
+~~~~~~~~~~~~~~~~
+
+After ``make signoff`` ended, ``signoff run signoff/ddm.toml --release --out build/signoff-release -j 12`` ran in the
+same clone on the same database (by hand, outside ``make``; 23:11 to 23:35, 1,392 s to its last timed check). It runs
+every check and, with the release bars, the ``record`` check, which compares the run's figures with
+``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS ddm: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Each of the sixteen figures was measured again and matched its recorded value exactly (for example ``setup_slack_ns
+0.081738, recorded as 0.081738``, ``power_mw 165.8, recorded as 165.8``), no figure was missing from the file, and no
+recorded figure went unmeasured. Its ``report.json`` gives ``release: true`` and no check left out.
+
 The withdrawn shape
 ~~~~~~~~~~~~~~~~~~~
 
