@@ -366,4 +366,4 @@ passed, 0 failed, from 12:47 to 13:17 (30 min); ``62efa9b``, with ``FLOW_HOME`` 
 script's own defaults were used, gave 30 passed, 0 failed, from 17:15 to 17:59 (44 min). The later commits change
 ``README.rst`` and ``runs/`` only. In the second session ``.ci/run`` on a clean clone of ``a169514`` (the README and
 ``runs/`` of the record, and the layout picture made again from the release database) gave 30 passed, 0 failed, from
-23:15 to 23:58, beside the ``--release`` run at low priority.
+23:15 to 23:45 (29 min), beside the ``--release`` run at low priority.
