@@ -51,7 +51,7 @@ Outline and pins
 
 The die is 3,339.32 x 1,686.86 um, as the abstract of the signed-off block of ``runs/25-third-eco-round-and-signoff-pass.rst`` has it, and the outline has been fixed since the RTL freeze (3,339 x 1,687 um in ``signoff/ddm.limits.toml``). The core sits 17.5 um inside each edge, and the long side runs west to east.
 
-Each edge carries one interface. The pins of an edge are spread evenly over the core's span on the layer's tracks, in the order of the table, from south to north on the west and east edges and from west to east on the south and north edges. Each pin is a 0.8 um by 0.2 um shape at the die edge, 0.8 um deep. The exact positions are in ``ddm.lef``.
+Each edge carries one interface. The pins of an edge are spread evenly over the core's span on the layer's tracks (on the north edge, over the span west of the spectra field), in the order of the table, from south to north on the west and east edges and from west to east on the south and north edges. Each pin is a 0.8 um by 0.2 um shape at the die edge, 0.8 um deep. The exact positions are in ``ddm.lef``.
 
 .. list-table::
    :header-rows: 1
@@ -243,7 +243,7 @@ Registers are 32 bits wide. Bits not listed read 0 and ignore writes. The reset 
      - ``FRAME_START``
      - RO core
      - 0
-     - [15:0] sequence of that frame's first descriptor
+     - [15:0] sequence of that frame's first descriptor, or W at its close if it has none
    * - 0x028
      - ``FRAME_COUNT``
      - RO core
@@ -273,7 +273,7 @@ Registers are 32 bits wide. Bits not listed read 0 and ignore writes. The reset 
      - ``CORE_STATUS``
      - RO core
      - 0
-     - [0] ``ENABLE`` as active in the core, [1] commit staged
+     - [0] ``ENABLE`` as active in the core, [1] commit staged, from the core's acceptance of a commit until its acknowledge
    * - 0x040
      - ``LIST_SEQ``
      - RW
@@ -290,7 +290,7 @@ Registers are 32 bits wide. Bits not listed read 0 and ignore writes. The reset 
      - 0
      - [15:0] bits 47:32 of the last good ``LIST_LO`` read
 
-A transfer to a ``pclk``-side register does not wait for the core. A read of an "RO core" register waits with ``pready`` low until the core has copied its live values into a snapshot, and each such read takes a new snapshot. The number of wait states is not specified, so your APB master must wait for ``pready``.
+A transfer to a ``pclk``-side register does not wait for the core. A read of an "RO core" register waits with ``pready`` low until the core has copied its live values into a snapshot, and each such read takes a new snapshot. With ``clk`` at 115.2 MHz and ``pclk`` at 50 MHz, a snapshot read has 4 or 5 wait states and a ``LIST_LO`` read 6 to 8, and one more (at most 6 and 9) when it starts right after a read of the same kind. The rule for other clock periods is in ``doc/interface.rst``, section Register map. The number of wait states of the other registers is free, so your APB master must wait for ``pready``.
 
 Errors
 ------
@@ -314,7 +314,7 @@ You change the configuration in these steps:
 1. Read ``COMMIT`` until ``CORE_READY`` is 1 and ``PENDING`` is 0.
 2. Write ``CTRL``, ``THRESHOLD``, ``TX_OFFSET`` and ``GUARD_OFFSET``. The four transmit offsets must be distinct.
 3. Write 1 to ``COMMIT``. ``PENDING`` rises.
-4. Wait for ``COMMIT_DONE`` in ``IRQ_STATUS``, or for ``PENDING`` to fall.
+4. Wait for ``COMMIT_DONE`` in ``IRQ_STATUS``, or for ``PENDING`` to fall. ``COMMIT_DONE`` is set in the ``pclk`` cycle in which ``PENDING`` falls.
 
 The core loads the commit at the next ``in_sof`` beat of the input stream, and a commit waits for as long as the source sends no ``in_sof``. An ``in_sof`` beat 64 or more ``clk`` cycles after the ``COMMIT`` write has ended always loads it. The new configuration applies from the first gate of the frame that the loading beat starts.
 
@@ -346,7 +346,11 @@ The core checks a ``LIST_LO`` read of sequence s against d = (W - s) mod 65536.
      - Not yet written
      - ``pslverr``, no flag, ``LIST_SEQ`` kept
 
-An entry is overwritten by the 256th descriptor written after it. At eight targets per gate that takes 32 gates, which is 4,096 ``clk`` cycles or 35.6 us, so you must finish reading a frame within that time after its first descriptor. The descriptor fields are given in ``doc/interface.rst``, section Host list reads.
+An entry is overwritten by the 256th descriptor written after it. At eight targets per gate that takes 32 gates, which is 4,096 ``clk`` cycles or 35.6 us, so you must finish reading a frame within that time after its first descriptor.
+
+A ``LIST_LO`` and ``LIST_HI`` pair takes about 200 ns, slower than the 139 ns between descriptors at eight targets per gate, so at that load the procedure keeps the window only for frames of up to about 12 gates. For longer frames, read the descriptors as they are written: read ``WRITE_SEQ``, write it to ``LIST_SEQ``, and read the pairs from there, reading ``LIST_LO`` again whenever it ends with ``pslverr`` without ``LIST_OVERRUN``, because the entry is not yet written. Such a host keeps up with five targets per gate on average. At eight in every gate it falls behind by about 60 ns a descriptor, and after about 70 gates it meets an overwritten entry (``runs/29-port-behaviour-and-floorplan-documents.rst``).
+
+The descriptor fields are given in ``doc/interface.rst``, section Host list reads.
 
 Interrupt
 ---------
@@ -368,7 +372,7 @@ Interrupt
    * - ``LIST_OVERRUN``
      - A ``LIST_LO`` read finds an overwritten entry
 
-Events reach ``IRQ_STATUS`` through a crossing, a few ``clk`` cycles after they occur in the core. An event and a write-1-to-clear of the same bit in one ``pclk`` cycle leave the bit set.
+Events reach ``IRQ_STATUS`` through a crossing. ``FRAME_DONE`` and ``RETIRED`` are set at most 3 ``clk`` and 3 ``pclk`` cycles (86 ns) after the start of the core cycle in which they occur, ``COMMIT_DONE`` at most 5 ``clk`` and 6 ``pclk`` cycles (163 ns) after the start of the cycle of the acknowledge, and ``irq`` follows one ``pclk`` cycle later. An event that follows one of its kind closely can take longer (``doc/interface.rst``, section Interrupts). An event and a write-1-to-clear of the same bit in one ``pclk`` cycle leave the bit set.
 
 After a reset
 -------------
@@ -386,7 +390,7 @@ What the host must do depends on which reset it saw.
    * - ``rst_n`` alone
      - The core is cleared and disabled, and a commit pending at the APB side is cancelled. The configuration registers keep their values. Wait for ``CORE_READY``, then commit again to enable the block, which then waits for ``in_sof``. The write sequence W, the frame number and the counters restart at 0, so sequences read before the reset no longer name the same descriptors. The sink of the target stream discards a record that had not ended with ``out_last``.
    * - ``presetn`` alone
-     - ``LIST_SEQ``, ``LIST_HI``, ``IRQ_STATUS``, ``IRQ_ENABLE`` and the commit request are cleared, and the core keeps running. Set ``IRQ_ENABLE`` again, and write ``LIST_SEQ`` before the next list read. ``PENDING`` stays 1 while a load that the core accepted before the reset is still running, and that load is not acknowledged, so wait for ``PENDING`` to fall rather than for ``COMMIT_DONE``. Events during the reset may be lost, so read ``FRAME_NUMBER`` to find out where the core is.
+     - ``LIST_SEQ``, ``LIST_HI``, ``IRQ_STATUS``, ``IRQ_ENABLE`` and the commit request are cleared, and the core keeps running. Set ``IRQ_ENABLE`` again, and write ``LIST_SEQ`` before the next list read. ``PENDING`` stays 1 while a load that the core accepted before the reset is still running, and that load is not acknowledged, so wait for ``PENDING`` to fall rather than for ``COMMIT_DONE``. Events during the reset, and those before the seventh rising edge of ``pclk`` after ``presetn`` rises, may be lost, so read ``FRAME_NUMBER`` to find out where the core is.
 
 While ``presetn`` is low no transfer completes. A transfer may start while it is low, and it waits with ``pready`` low until the APB side has left reset, a few ``pclk`` cycles after ``presetn`` rises.
 
@@ -468,7 +472,7 @@ The constraints of every mode give each port an input or output delay, which is 
 
 The scan ports have 40% of the ``clk`` period in the functional mode (3.472 ns) and every port has 40% of the 40 ns period in the shift and capture modes (16.0 ns). The constraints drive every input through an ``sg13g2_buf_4`` and load every output with 10 fF, and they apply 5% on-chip variation to cell and net delays (0.95 early, 1.05 late). If your drivers or loads differ, you check the ports again with your own.
 
-The port registers sit next to their edges. Each beat of the input stream is registered at the port in ``ddm_input``, in the west region. The target stream leaves from the output register of ``ddm_extract`` in the strip along the east edge, and ``out_ready`` only enables that register. The APB outputs and ``irq`` leave from flip-flops of ``ddm_apb``, which is placed between the detection-list macro and the south edge. ``scan_in`` and ``scan_out`` reach the first and last flip-flop of their chain, which the flow picks by location anywhere in the core, so these wires can cross the block.
+The output registers sit next to their edges. The target stream leaves from the output register of ``ddm_extract`` in the strip along the east edge, and ``out_ready`` only enables that register. The APB outputs and ``irq`` leave from flip-flops of ``ddm_apb``, which is placed between the detection-list macro and the south edge. Each beat of the input stream is registered at the port in ``ddm_input``, but the flow sets no region for these registers: ``in_valid`` and ``in_sof`` are registered near the south edge, about 2.2 mm east of their pins, and the data registers spread over the west half of the core (``doc/spec.rst``, section Other regions), so the input wires cross the block within their budget. ``scan_in`` and ``scan_out`` reach the first and last flip-flop of their chain, which the flow picks by location anywhere in the core, so these wires can cross the block.
 
 Timing with the views
 =====================

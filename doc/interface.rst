@@ -157,7 +157,7 @@ In functional mode you must hold ``scan_en`` and ``test_mode`` low. In shift mod
 Clocks and resets
 =================
 
-``clk`` runs at 115.2 MHz and ``pclk`` at 50 MHz, and the two are asynchronous. Each reset can be asserted at any time and alone. Its release is synchronized in its own domain, so the logic behind it leaves reset at the second rising edge of its clock after the reset input rises. No port accepts a transfer while the logic behind it is in reset.
+``clk`` runs at 115.2 MHz and ``pclk`` at 50 MHz, and the two are asynchronous. Each reset can be asserted at any time and alone. Its release is synchronized in its own domain, so the logic behind it leaves reset at the second rising edge of its clock after the reset input rises. No port accepts a transfer while the logic behind it is in reset. Cycle counts through a crossing in this document take each two-flop synchronizer to pass a level at the second edge of its clock after the level changes. A synchronizer that resolves late adds one cycle of its clock.
 
 .. list-table::
    :header-rows: 1
@@ -177,25 +177,25 @@ Clocks and resets
      - No transfer completes. ``pready`` is low, ``prdata`` is 0, ``pslverr`` is 0 and ``irq`` is low.
    * - First access
      - If ``rst_n`` rises in cycle n, the beat on the port in cycle n+2 is the first that the core can accept. APB accesses that need the core see ``CORE_READY`` 1 only some cycles later, after the crossing.
-     - A transfer can start in any ``pclk`` cycle, also while ``presetn`` is low. It waits with ``pready`` low until the APB side has left reset and its synchronizers hold real samples, a few ``pclk`` cycles after ``presetn`` rises, and is then served normally.
+     - A transfer can start in any ``pclk`` cycle, also while ``presetn`` is low. It waits with ``pready`` low until the APB side has left reset and its synchronizers hold real samples, a few ``pclk`` cycles after ``presetn`` rises, and is then served normally. A transfer that the master holds across ``presetn`` is served after the release, like one that starts while ``presetn`` is low. A write in it may already have taken effect before the reset.
    * - Afterwards
      - The block is disabled. It waits for a commit and then for ``in_sof``.
      - ``COMMIT.PENDING`` stays 1 while a load that the core accepted before the reset is still running, and configuration writes and commits are refused until it ends. That load is not acknowledged.
 
 A core reset cuts a record in flight. ``out_valid`` falls with ``rst_n``, and the words not yet sent are lost, so you should discard a record that has not ended with ``out_last`` when ``rst_n`` is asserted. A core reset also ends a core access that is waiting for the core with ``pslverr``.
 
-An APB reset abandons a transfer in progress. Core events that occur while ``presetn`` is low, or whose crossing is under way when it falls, may be lost. Events after the reset set their status bits as usual.
+An APB reset abandons a transfer in progress. Core events that occur while ``presetn`` is low, or whose crossing is under way when it falls, may be lost. Core events that occur before the seventh rising edge of ``pclk`` after ``presetn`` rises may also be lost, because the core drops its events until it sees the APB side ready. Later events set their status bits as usual. Core events whose crossing is under way when ``rst_n`` is asserted may be lost, because the core reset clears the core's event flags and requests.
 
 Input stream
 ============
 
 ``in_data[32c+15:32c]`` is I and ``in_data[32c+31:32c+16]`` is Q of receive channel c (0 to 3), both 16-bit two's complement. A beat is a cycle with ``in_valid`` high, and ``in_sof`` is looked at only in a beat. A range gate is 128 beats, bins 0 to 127 in order, and a frame is a run of gates that begins with an ``in_sof`` beat. The stream has no ready, and the block never stalls it. Beats can come in every cycle, and ``in_valid`` can be low in any cycle.
 
-While the block is enabled, each beat is the next bin of the current gate, and after bin 127 the next beat is bin 0 of the frame's next gate. A beat with ``in_sof`` high always starts a new frame. It is bin 0 of gate 0, the gate number in frame restarts at 0 and the frame number advances. A gate in progress at that beat is abandoned, its bins are not scored, and its gate index passes to the next gate. The block becomes enabled only at the ``in_sof`` beat that loads an enabling commit, so the stream is aligned from the first accepted beat.
+While the block is enabled, each beat is the next bin of the current gate, and after bin 127 the next beat is bin 0 of the frame's next gate. An accepted beat with ``in_sof`` high starts a new frame. It is bin 0 of gate 0, the gate number in frame restarts at 0 and the frame number advances. A gate in progress at that beat is abandoned, its bins are not scored, and its gate index passes to the next gate. The block becomes enabled only at the ``in_sof`` beat that loads an enabling commit, so the stream is aligned from the first accepted beat.
 
 A gate completes when its bin-127 beat is accepted, and the gate index (``GATE_INDEX``, 16 bits) and the gate number in frame (10 bits, wrapping) advance. The frame number (16 bits) is 0 for the first frame after a core reset and advances at each later frame start.
 
-A core out of reset drops every beat while it is disabled. This includes the beats while an enabling commit waits for ``in_sof`` and the ``in_sof`` beat that loads a disabling commit. These are stray beats, and ``STRAY_COUNT`` counts them. Beats during a core reset are dropped without being counted.
+A core out of reset drops every beat while it is disabled. This includes the beats while an enabling commit waits for ``in_sof`` and the ``in_sof`` beat that loads a disabling commit. These are stray beats, and ``STRAY_COUNT`` counts them. Beats during a core reset are dropped without being counted. A dropped beat starts no frame, even with ``in_sof`` high.
 
 Target stream
 =============
@@ -294,7 +294,7 @@ Registers are 32 bits wide at byte offsets of ``paddr[11:0]``. Bits not listed r
      - ``FRAME_START``
      - RO core
      - 0
-     - [15:0] sequence of its first descriptor
+     - [15:0] sequence of its first descriptor, or W at its close if it has none
    * - 0x028
      - ``FRAME_COUNT``
      - RO core
@@ -324,7 +324,7 @@ Registers are 32 bits wide at byte offsets of ``paddr[11:0]``. Bits not listed r
      - ``CORE_STATUS``
      - RO core
      - 0
-     - [0] ``ENABLE`` as active in the core, [1] commit staged
+     - [0] ``ENABLE`` as active in the core, [1] commit staged, from the core's acceptance of a commit until its acknowledge
    * - 0x040
      - ``LIST_SEQ``
      - RW
@@ -349,7 +349,8 @@ The access rules are:
 - A ``COMMIT`` write while ``PENDING`` is 1 or ``CORE_READY`` is 0 ends with ``pslverr``, whatever its data. Otherwise a write with bit 0 high requests a commit, and a write with bit 0 low does nothing.
 - A write to a read-only register ends with ``pslverr`` and has no effect. An access to an unmapped offset, including any offset with ``paddr[1:0]`` not zero, ends with ``pslverr``, has no effect and reads 0.
 - A read of an "RO core" register waits, with ``pready`` low, until the core has copied its live values into a snapshot, and then returns the addressed one. Each such read takes a new snapshot. While ``CORE_READY`` is 0 these reads end at once with ``pslverr`` and read 0, and a read that is waiting when the core enters reset ends the same way.
-- Transfers to the ``pclk``-side registers do not wait for the core. The number of wait states is not specified, so you must wait for ``pready``.
+- An "RO core" read has at most 3 + ceil(n x Tc / Tp) wait states, where Tc and Tp are the ``clk`` and ``pclk`` periods and n is 3 for a snapshot register and 6 for ``LIST_LO``, plus up to 5 while the resolver and extraction use the detection-list port. With ``clk`` at 115.2 MHz and ``pclk`` at 50 MHz, a snapshot read has 4 or 5 wait states and a ``LIST_LO`` read 6 to 8. A read that starts right after a read of the same kind has ended (a snapshot register after a snapshot register, ``LIST_LO`` after ``LIST_LO``) waits for that read's handshake to return to idle, which can add one more, so at most 6 and 9.
+- Transfers to the ``pclk``-side registers do not wait for the core. Their number of wait states is free, so you must wait for ``pready``.
 
 Commit procedure
 ================
@@ -359,7 +360,7 @@ You change the configuration in these steps:
 1. Read ``COMMIT`` until ``CORE_READY`` is 1 and ``PENDING`` is 0.
 2. Write ``CTRL``, ``THRESHOLD``, ``TX_OFFSET`` and ``GUARD_OFFSET``. After power-up you must write all four, because they have no reset. The four transmit offsets must be distinct.
 3. Write 1 to ``COMMIT``. ``PENDING`` rises.
-4. Wait for ``COMMIT_DONE`` in ``IRQ_STATUS``, or for ``PENDING`` to fall.
+4. Wait for ``COMMIT_DONE`` in ``IRQ_STATUS``, or for ``PENDING`` to fall. ``COMMIT_DONE`` is set in the ``pclk`` cycle in which ``PENDING`` falls.
 
 The core stages the commit a few cycles after the ``COMMIT`` write and loads it at the next ``in_sof`` beat. An ``in_sof`` beat that comes 64 or more ``clk`` cycles after the ``COMMIT`` write has ended loads the commit. For one that comes sooner, the order is free, and the commit loads either at that beat or at the next one. A commit waits as long as the source sends no ``in_sof``, and only a core reset cancels it. A commit with ``ENABLE`` 0 made while the block is disabled loads at once.
 
@@ -418,10 +419,12 @@ A ``LIST_LO`` read of sequence s is checked in the core, in the cycle in which t
 
 An entry is overwritten by the 256th descriptor written after it. At eight targets per gate that takes 32 gates, which is 4,096 cycles or 35.6 us, so you must finish reading a frame within that time after its first descriptor.
 
+A ``LIST_LO`` and ``LIST_HI`` pair takes about 200 ns (8 and 2 ``pclk`` cycles), slower than the 139 ns between descriptors at eight targets per gate. At that load the procedure therefore keeps the window only for frames of up to about 12 gates: such a frame closes about 13.3 us after its first descriptor, and reading it, with the four snapshot reads and 96 pairs, takes about 20 us more. For longer frames, read the descriptors as they are written: read ``WRITE_SEQ``, write it to ``LIST_SEQ``, and read the pairs from there, reading ``LIST_LO`` again whenever it ends with ``pslverr`` without ``LIST_OVERRUN``, because the entry is not yet written. Such a host reads about five descriptors in each gate's 1.11 us, so it keeps up with five targets per gate on average. At eight in every gate it falls behind by about 60 ns a descriptor, and after about 70 gates it lags by the ring's 35.6 us and meets an overwritten entry.
+
 Interrupts
 ==========
 
-``irq`` is the OR of ``IRQ_STATUS`` AND ``IRQ_ENABLE``, registered in the ``pclk`` domain. Writing 1 to a status bit clears it.
+``irq`` is the OR of ``IRQ_STATUS`` AND ``IRQ_ENABLE``, registered in the ``pclk`` domain: it is loaded from the two registers, so it follows them one ``pclk`` cycle later. For a write to either register, that is the edge that completes the write. Writing 1 to a status bit clears it.
 
 .. list-table::
    :header-rows: 1
@@ -438,7 +441,9 @@ Interrupts
    * - ``LIST_OVERRUN``
      - A ``LIST_LO`` read finds an overwritten entry
 
-A frame closes when the first gate of the next frame is resolved, or when a disabling commit is acknowledged, and a frame in which no gate completed is not reported. Events arrive through a crossing, a few ``clk`` cycles after they occur in the core.
+A frame closes when the first gate of the next frame is resolved, or when a disabling commit is acknowledged, and a frame in which no gate completed is not reported. A frame closed at a disabling commit's acknowledge is not closed again.
+
+Events arrive through a crossing. ``FRAME_DONE`` and ``RETIRED`` are set at most 3 ``clk`` and 3 ``pclk`` cycles after the start of the core cycle in which the frame closes or the gate is retired, which is 86 ns at 115.2 and 50 MHz. ``COMMIT_DONE`` is set at most 5 ``clk`` and 6 ``pclk`` cycles, 163 ns, after the start of the cycle of the acknowledge, because it waits for the whole commit handshake. An event that comes less than 6 ``clk`` and 6 ``pclk`` cycles after one of its kind waits for that one's crossing, and it is then set at most 8 ``clk`` and 9 ``pclk`` cycles after it occurs. ``LIST_OVERRUN`` is set in the cycle in which its read ends.
 
 Requests that meet
 ==================
@@ -464,7 +469,7 @@ Requests that meet
      - Refused with ``pslverr``, nothing changes
    * - ``COMMIT``
      - Commit while one is pending or while the core is in reset
-     - Refused with ``pslverr``
+     - Refused with ``pslverr``. A ``COMMIT`` write in the two ``pclk`` cycles after ``rst_n`` falls, before ``CORE_READY`` reads 0, ends without ``pslverr``, and the core reset cancels the commit.
    * - Commit and ``in_sof``
      - ``COMMIT`` write less than 64 cycles before an ``in_sof`` beat
      - The order is free. The commit loads at that beat or at the next one.

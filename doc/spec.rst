@@ -199,7 +199,7 @@ Gate table and frame snapshot
 
 The gate table has sixteen entries, one per buffer slot. In the gate-done cycle (136) the resolver side writes the entry of the gate's slot with the gate index (16 bits), frame number (16), gate number in frame (10), noise estimate (14), target count (4), first sequence (W in that cycle) and the load mark. Extraction enters each gate from its entry and consumes it. Every gate therefore passes extraction in order, with or without targets, and brings its load mark there. The peak stage holds a gate's noise estimate only while that gate is scored, so the header takes the estimate from the entry. An entry is written again sixteen gates later, when extraction has finished or retired its gate.
 
-When gate done occurs for a gate whose frame number differs from that of the previous gate done, the previous frame is closed. ``FRAME_NUMBER``, ``FRAME_START`` (sequence of its first descriptor) and ``FRAME_COUNT`` (number of its descriptors) are updated, and a ``FRAME_DONE`` event is raised. The frame before a disabling load is closed when that disabling commit is acknowledged. A frame in which no gate completes is never closed. Before the first frame closes, the three registers read 0.
+When gate done occurs for a gate whose frame number differs from that of the previous gate done, the previous frame is closed. ``FRAME_NUMBER``, ``FRAME_START`` (sequence of its first descriptor, or W at its close if it has none) and ``FRAME_COUNT`` (number of its descriptors) are updated, and a ``FRAME_DONE`` event is raised. The frame before a disabling load is closed when that disabling commit is acknowledged. A frame closed at a disabling commit's acknowledge is not closed again, so the first gate done after a new enabling commit closes nothing. A frame in which no gate completes is never closed. Before the first frame closes, the three registers read 0.
 
 Resolver
 ========
@@ -362,16 +362,17 @@ Full scan uses eight chains from ``scan_in[7:0]`` to ``scan_out[7:0]``. In the `
 
 Clock gating is kept under scan. The clock gates are ``sg13g2_slgcp_1`` with ``scan_en`` on ``SCE``. The cell comes in one size, and the kit's fanout limit of eight binds on clocks, so no gate drives more than eight sinks. The spectrum array has two gates per bin row of each half, seven flip-flops each, which is 512 gates for its 3,584 flip-flops.
 
-The flow stitches the chains by location after global placement. The scan flip-flops are ordered along a serpentine of 40 um bands, the 1,500 or so ``pclk`` flip-flops first, and the order is cut into eight chains of equal length (1,735 or 1,736). Only chain 0 changes clock, from ``pclk`` to ``clk``, and an ``sg13g2_dllrq_1`` latch that is open while ``pclk`` is low holds its data across the change.
+The flow stitches the chains by location after global placement. The scan flip-flops are ordered along a serpentine of 40 um bands, the 150 or so ``pclk`` flip-flops of the APB side first, and the order is cut into eight chains of equal length. The final netlist of the release run (``runs/28-release-run-with-fixed-antenna-rounds.rst``) has 14,418 scan flip-flops, which with the lockup latch make chains of 1,802 and 1,803 cells. Only chain 0 changes clock, from ``pclk`` to ``clk``, and an ``sg13g2_dllrq_1`` latch that is open while ``pclk`` is low holds its data across the change.
 
 Clock tree
 ==========
 
-Each clock enters at its port and is built by the tree builder in a tree of its own. The plan for ``clk`` is:
+Each clock enters at its port and is built by the tree builder in a tree of its own, with sink clustering. The settings for ``clk`` are in the flow's configuration:
 
-- Leaves of at most eight sinks within 60 um, because the kit's fanout limit of eight applies to clock nets too. Each clock gate already drives at most eight flip-flops.
-- Trunk buffers every 300 um at most. A 100 um spacing gave 20 stages of ``sg13g2_buf_16`` across the 3.3 mm die, 3.7 ns of insertion delay and 1.35 ns of skew.
-- The SRAM clock pins and the clock gates on a tree of their own, which the builder balances against the registers. The SRAM clock pins must arrive earlier than the read capture registers, which gives the 6.4 ns macro read more of the cycle and adds hold margin at the SRAM inputs. A trial tree on the placed block gave 2.60 to 2.64 ns at the spectra macros against 2.69 to 3.23 ns at the capture registers, at the slow corner.
+- Leaves of at most eight sinks (``CTS_CLUSTER_SIZE``), because the kit's fanout limit of eight applies to clock nets too. Each clock gate already drives at most eight flip-flops.
+- Leaf clusters of at most 40 um across (``CTS_CLUSTER_DIAMETER``). Leaves of 60 um, which the signal route lengthened, reached 194 ps of clock slew at the typical corner (``runs/16-full-signoff-verdict.rst``), above the 150 ps allowed.
+- Trunk buffers every 300 um at most (``CTS_BUF_DISTANCE``). A 100 um spacing gave 20 stages of ``sg13g2_buf_16`` across the 3.3 mm die, 3.7 ns of insertion delay and 1.35 ns of skew.
+- The SRAM clock pins must arrive earlier than the read capture registers, which gives the 6.4 ns macro read more of the cycle and adds hold margin at the SRAM inputs. In the release run (``make measure`` on the hand-off SPEF, slow corner, ``runs/28-release-run-with-fixed-antenna-rounds.rst``), the spectra SRAM clock pins are at 2.162 to 2.530 ns and the read capture registers at 2.706 to 3.099 ns (mean 2.985 ns).
 - After the tree, the flow reads the constraints again with the built tree, so that the port budgets count from the mean clock arrival, and repairs setup and hold.
 
 Floorplan
@@ -380,7 +381,7 @@ Floorplan
 Die
 ---
 
-The core area is the synthesized standard-cell area, with scan flip-flops, plus 1,271,670 um2 of macros, divided by the starting utilization of 0.53. The outline is a 2:1 rectangle with its long side west to east, so its height is the square root of half the core area.
+The core is 3,304.32 x 1,651.86 um in a die of 3,339.32 x 1,686.86 um (5,632,965 um2), with the core 17.5 um inside each edge (``CORE_MARGIN``). The outline was sized at the RTL freeze and is fixed since then (``DDM_CORE_WIDTH`` and ``DDM_CORE_HEIGHT`` in ``flow/config.mk``), so that cell growth after the freeze raises the utilization and does not move the macros or pins. It is the synthesized standard-cell area of the frozen netlist, with each flip-flop counted at the size of its scan twin and the tie cells at their final count, plus 1,271,670 um2 of macros, divided by a starting utilization of 0.53. The outline is a 2:1 rectangle with its long side west to east, so its height is the square root of half the core area, rounded to the 3.78 um rows, and its width is the area over the height, rounded to the 0.48 um sites.
 
 .. list-table::
    :header-rows: 1
@@ -394,19 +395,21 @@ The core area is the synthesized standard-cell area, with scan flip-flops, plus 
      - 70,850 um2
    * - Macros
      - 1,271,670 um2
-   * - Core at 0.8 mm2 of cells, (800,000 + 1,271,670) / 0.53
-     - 3,908,811 um2
-   * - Height, sqrt(3,908,811 / 2)
-     - 1,398 um
-   * - Width
-     - 2,796 um
+   * - Core, 3,304.32 x 1,651.86 um
+     - 5,458,274 um2
+   * - Cells and macros at 0.53 of the core
+     - 2,892,885 um2, of which about 1,621,000 um2 are cells
+   * - Height, sqrt(5,458,274 / 2) = 1,652.0 um on the 3.78 um rows, 437 rows
+     - 1,651.86 um
+   * - Width, 5,458,274 / 1,651.86 um on the 0.48 um sites, 6,884 sites
+     - 3,304.32 um
 
-The 0.8 mm2 of cells is the planning figure. The flow computes the outline from the area of the first synthesis, with the same formula.
+In the release run the core is at 62.3% (50.9% outside the macros, ``runs/28-release-run-with-fixed-antenna-rounds.rst``).
 
 Macro field
 -----------
 
-The spectra buffer is a field of two columns and four rows at the east-center of the core. The west column holds half 0 (banks 0 and 1), and the east column holds half 1 (banks 2 and 3). From north to south the rows are:
+The spectra buffer is a field of two columns and four rows in the north-east of the core. Its top row stands just below the core's north edge, where the macros' backs face out and carry no pins, and its east column stands 160 um west of the core's east edge (``DDM_EAST_STRIP``). The west column holds half 0 (banks 0 and 1), and the east column holds half 1 (banks 2 and 3). From north to south the rows are:
 
 1. bits 63:0 of banks 0 and 2, orientation R0, pins facing south,
 2. channel A,
@@ -416,46 +419,59 @@ The spectra buffer is a field of two columns and four rows at the east-center of
 6. channel B,
 7. bits 127:64 of banks 1 and 3, MX.
 
-Each channel holds every pin of one bit half for all four banks, so the four-way select of each bit stays within one channel. The read capture registers sit in the channels, midway between the columns. The write bus enters the channels from the west and the selected read data leaves them to the east, so neither bus has to cross a macro, where only Metal5 is free.
+Each channel holds every pin of one bit half for all four banks, so the four-way select of each bit stays within one channel. The read capture registers and their selects sit in the channels, each moved after global placement to the middle of the four macro pins that feed it. The write bus enters the channels from the west and the selected read data leaves them to the east, so neither bus has to cross a macro, where only Metal5 is free. Soft blockages keep the global placer out of the two channels, which legalization may still use for the capture cells and repair buffers.
 
-The field is 2 x 784.48 = 1,569 um wide plus the column spacing, and 4 x 191.34 + 2 x 90 = 945 um tall plus the gap at the macro backs. Of the 2,796 um width, 1,227 um are left to the west region and the east strip, and about 450 um of height are left beside the field for the detection-list macro, the APB logic and the core margins.
+Every macro has a 10 um halo (``DDM_HALO``), and the columns stand 20 um apart. The flow sets the channels to 150 um (``DDM_CHANNEL``) and snaps each macro to the 0.48 um sites and the 3.78 um rows, so in the block the channels are 148.86 um and the gap at the macro backs 20.34 um (``runs/29-port-behaviour-and-floorplan-documents.rst``). The field is 2 x 784.48 + 20 = 1,588.96 um wide and 4 x 191.34 + 2 x 148.86 + 20.34 = 1,083.42 um tall, from y = 578.34 um to 1,661.76 um in the die, 7.6 um below the core's north edge. Of the 3,304.32 um core width, the field and the east strip leave 1,555.4 um to the west region, and 560.8 um of the core's height lie south of the field for the detection-list macro and the APB logic.
 
-The channels start at 90 um and take their final width from the first global route. At the busiest cross-section, just east of the capture registers, a channel carries about 280 nets: 64 write-data bits, 128 read-data bits from the two macros of one column, the 64 selected bits, and the addresses and controls. A 90 um channel has 187 horizontal tracks on each of Metal3 and Metal5 at the 0.48 um pitch, 374 in all. A 2:1 preselect at the facing pins would bring the count down to about 216 if the first global route shows the channel short of tracks.
+At the busiest cross-section, just east of the capture registers, a channel carries about 280 nets: 64 write-data bits, 128 read-data bits from the two macros of one column, the 64 selected bits, and the addresses and controls. A 148.86 um channel has 354 horizontal tracks on each of Metal3 and Metal5 at the 0.42 um pitch, 708 in all, less the tracks under the Metal5 supply straps.
 
 Other regions
 -------------
 
-The detection-list macro sits south of the field with its pins facing south, and the APB logic and the list arbiter are placed between it and the south edge. The west region holds the input registers, the magnitude stage, the spectrum array, the matcher, the peak stage and the resolver, with the array against the west side of the field. The east strip holds extraction and the output registers along the east edge.
+The detection-list macro is centred under the field with its pins facing south, 40 um below the field's south row (twice the halo and 20 um), from y = 419.58 um to 538.36 um in the die. The flow sets no region for the logic: timing- and routability-driven global placement puts it, and afterwards the flow moves only the read capture cells, the drivers of single macro inputs and the tie cells of the macro pins, each next to its macro pins. In the placement of the release (the placement stage key ``90f86035a0fd61b2`` of ``runs/28-release-run-with-fixed-antenna-rounds.rst``, read in ``runs/29-port-behaviour-and-floorplan-documents.rst``):
+
+- the spectrum array and the matcher fill the west end of the core, x below about 550 um, and the resolver lies between them and the field,
+- the magnitude and peak stages lie west of the field's west column and south of it,
+- the APB logic and the input stage's control lie between the detection-list macro and the south edge, with the list's arbiter and gate table and extraction's control east of them,
+- extraction's output registers line the east strip,
+- the input stream's port registers are not at the west edge: ``in_valid`` and ``in_sof`` are registered with the input stage's control near the south edge, about 2.2 mm east of their pins, and the 128 data registers spread from the west edge to about x = 1,500 um.
 
 Pins
 ----
 
+Each edge carries one interface. The pins of an edge are spread evenly over the core's span in the order of the table, on the layer's tracks, from south to north on the west and east edges and from west to east on the south and north edges. The north pins use only the span west of the field, which stands against that edge.
+
 .. list-table::
    :header-rows: 1
-   :widths: 12 58 10 20
+   :widths: 10 52 8 10 20
 
    * - Edge
-     - Ports
+     - Ports, in order
      - Pins
-     - Pitch at 2,796 x 1,398 um
+     - Layer
+     - Pitch
    * - West
-     - ``clk``, ``rst_n``, ``in_valid``, ``in_sof``, ``in_data[127:0]``
+     - ``in_valid``, ``in_sof``, ``in_data[63:0]``, ``clk``, ``rst_n``, ``in_data[127:64]``
      - 132
-     - 10.6 um
+     - Metal3
+     - 12.5 um over 1,651.86 um
    * - East
      - ``out_ready``, ``out_valid``, ``out_last``, ``out_data[127:0]``
      - 131
-     - 10.7 um
+     - Metal3
+     - 12.6 um over 1,651.86 um
    * - South
-     - ``pclk``, ``presetn``, ``psel``, ``penable``, ``pwrite``, ``paddr[11:0]``, ``pwdata[31:0]``, ``prdata[31:0]``, ``pready``, ``pslverr``, ``irq``
+     - ``psel``, ``penable``, ``pwrite``, ``paddr[11:0]``, ``pwdata[31:0]``, ``pclk``, ``presetn``, ``prdata[31:0]``, ``pready``, ``pslverr``, ``irq``
      - 84
-     - 33 um
+     - Metal2
+     - 39.3 um over 3,304.32 um
    * - North
      - ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - 18
-     - 155 um
+     - Metal2
+     - 85.3 um over 1,535.36 um
 
-Pins are spread along their edge at 10 um pitch or more. The 132 west pins need 1,310 um at 10 um, which the die height covers as long as the cell area is at least 0.58 mm2.
+Pins are spread along their edge at 10 um pitch or more, and the flow warns below that. The 132 west pins need 1,320 um at 10 um, which the 1,651.86 um core height covers.
 
 Power grid
 ==========

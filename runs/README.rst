@@ -267,3 +267,12 @@ Each row is a run that reached a stage and decided something. Slack is at the sl
      - 0
      - 0 router violations, 0 antenna nets, 0 DRC, LVS clean
      - 2,122,182
+   * - ``29-port-behaviour-and-floorplan-documents.rst``
+     - ``e195ff7`` (release keys to placement)
+     - placement of release 1.0 rebuilt and read for the floorplan sections of the documents; a one-off probe bench of the RTL for the port behaviour that the documents now state
+     -
+     -
+     -
+     -
+     -
+     -
