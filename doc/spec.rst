@@ -434,7 +434,7 @@ The detection-list macro is centred under the field with its pins facing south, 
 - the magnitude and peak stages lie west of the field's west column and south of it,
 - the APB logic and the input stage's control lie between the detection-list macro and the south edge, with the list's arbiter and gate table and extraction's control east of them,
 - extraction's output registers line the east strip,
-- the input stream's port registers are not at the west edge: ``in_valid`` and ``in_sof`` are registered with the input stage's control near the south edge, about 2.2 mm east of their pins, and the 128 data registers spread from the west edge to about x = 1,500 um.
+- the input stream's port registers are not at the west edge: ``in_valid`` and ``in_sof`` are registered with the input stage's control near the south edge, about 2.2 mm east of their pins, and the 128 data registers spread from the west edge to about x = 1,700 um, half of them west of x = 790 um.
 
 Pins
 ----
