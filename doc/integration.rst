@@ -372,7 +372,7 @@ Interrupt
    * - ``LIST_OVERRUN``
      - A ``LIST_LO`` read finds an overwritten entry
 
-Events reach ``IRQ_STATUS`` through a crossing. ``FRAME_DONE`` and ``RETIRED`` are set at most 3 ``clk`` and 3 ``pclk`` cycles (86 ns) after the start of the core cycle in which they occur, ``COMMIT_DONE`` at most 5 ``clk`` and 6 ``pclk`` cycles (163 ns) after the start of the cycle of the acknowledge, and ``irq`` follows one ``pclk`` cycle later. An event that follows one of its kind closely can take longer (``doc/interface.rst``, section Interrupts). An event and a write-1-to-clear of the same bit in one ``pclk`` cycle leave the bit set.
+Events reach ``IRQ_STATUS`` through a crossing. ``FRAME_DONE`` and ``RETIRED`` are set at most 3 ``clk`` and 3 ``pclk`` cycles (86 ns) after the start of the core cycle in which they occur. A frame closed at a disabling commit's acknowledge closes in the cycle after it, so its ``FRAME_DONE`` comes at most 4 ``clk`` and 3 ``pclk`` cycles (95 ns) after the start of the acknowledge cycle. ``COMMIT_DONE`` is set at most 6 ``clk`` and 6 ``pclk`` cycles (172 ns) after the start of the acknowledge cycle of a commit with ``ENABLE`` 1, and at most 5 ``clk`` and 6 ``pclk`` cycles (163 ns) after that of a commit with ``ENABLE`` 0. ``irq`` follows one ``pclk`` cycle later. An event that follows one of its kind closely can take longer (``doc/interface.rst``, section Interrupts). An event and a write-1-to-clear of the same bit in one ``pclk`` cycle leave the bit set.
 
 After a reset
 -------------

@@ -157,7 +157,7 @@ In functional mode you must hold ``scan_en`` and ``test_mode`` low. In shift mod
 Clocks and resets
 =================
 
-``clk`` runs at 115.2 MHz and ``pclk`` at 50 MHz, and the two are asynchronous. Each reset can be asserted at any time and alone. Its release is synchronized in its own domain, so the logic behind it leaves reset at the second rising edge of its clock after the reset input rises. No port accepts a transfer while the logic behind it is in reset. Cycle counts through a crossing in this document take each two-flop synchronizer to pass a level at the second edge of its clock after the level changes. A synchronizer that resolves late adds one cycle of its clock.
+``clk`` runs at 115.2 MHz and ``pclk`` at 50 MHz, and the two are asynchronous. Each reset can be asserted at any time and alone. Its release is synchronized in its own domain, so the logic behind it leaves reset at the second rising edge of its clock after the reset input rises. No port accepts a transfer while the logic behind it is in reset. Cycle counts through a crossing in this document take each two-flop synchronizer to pass a level at the second edge of its clock strictly after the level changes: an edge at the same instant as the change does not take it, as when both clocks come from one source. A synchronizer that resolves late adds one cycle of its clock.
 
 .. list-table::
    :header-rows: 1
@@ -349,7 +349,7 @@ The access rules are:
 - A ``COMMIT`` write while ``PENDING`` is 1 or ``CORE_READY`` is 0 ends with ``pslverr``, whatever its data. Otherwise a write with bit 0 high requests a commit, and a write with bit 0 low does nothing.
 - A write to a read-only register ends with ``pslverr`` and has no effect. An access to an unmapped offset, including any offset with ``paddr[1:0]`` not zero, ends with ``pslverr``, has no effect and reads 0.
 - A read of an "RO core" register waits, with ``pready`` low, until the core has copied its live values into a snapshot, and then returns the addressed one. Each such read takes a new snapshot. While ``CORE_READY`` is 0 these reads end at once with ``pslverr`` and read 0, and a read that is waiting when the core enters reset ends the same way.
-- An "RO core" read has at most 3 + ceil(n x Tc / Tp) wait states, where Tc and Tp are the ``clk`` and ``pclk`` periods and n is 3 for a snapshot register and 6 for ``LIST_LO``, plus up to 5 while the resolver and extraction use the detection-list port. With ``clk`` at 115.2 MHz and ``pclk`` at 50 MHz, a snapshot read has 4 or 5 wait states and a ``LIST_LO`` read 6 to 8. A read that starts right after a read of the same kind has ended (a snapshot register after a snapshot register, ``LIST_LO`` after ``LIST_LO``) waits for that read's handshake to return to idle, which can add one more, so at most 6 and 9.
+- An "RO core" read has at most 4 + floor(n x Tc / Tp) wait states, where Tc and Tp are the ``clk`` and ``pclk`` periods and n counts the ``clk`` cycles of the core side: 3 for a snapshot register, and 6 for ``LIST_LO`` plus up to 5 while the resolver and extraction use the detection-list port. With ``clk`` at 115.2 MHz and ``pclk`` at 50 MHz, a snapshot read has 4 or 5 wait states and a ``LIST_LO`` read 6 to 8. A read that starts right after a read of the same kind has ended (a snapshot register after a snapshot register, ``LIST_LO`` after ``LIST_LO``) waits for that read's handshake to return to idle, which can add up to floor(3 x Tc / Tp) more, one at 115.2 and 50 MHz, so at most 6 and 9.
 - Transfers to the ``pclk``-side registers do not wait for the core. Their number of wait states is free, so you must wait for ``pready``.
 
 Commit procedure
@@ -441,9 +441,9 @@ Interrupts
    * - ``LIST_OVERRUN``
      - A ``LIST_LO`` read finds an overwritten entry
 
-A frame closes when the first gate of the next frame is resolved, or when a disabling commit is acknowledged, and a frame in which no gate completed is not reported. A frame closed at a disabling commit's acknowledge is not closed again.
+A frame closes when the first gate of the next frame is resolved, or in the cycle after a disabling commit is acknowledged, and a frame in which no gate completed is not reported. A frame closed at a disabling commit's acknowledge is not closed again.
 
-Events arrive through a crossing. ``FRAME_DONE`` and ``RETIRED`` are set at most 3 ``clk`` and 3 ``pclk`` cycles after the start of the core cycle in which the frame closes or the gate is retired, which is 86 ns at 115.2 and 50 MHz. ``COMMIT_DONE`` is set at most 5 ``clk`` and 6 ``pclk`` cycles, 163 ns, after the start of the cycle of the acknowledge, because it waits for the whole commit handshake. An event that comes less than 6 ``clk`` and 6 ``pclk`` cycles after one of its kind waits for that one's crossing, and it is then set at most 8 ``clk`` and 9 ``pclk`` cycles after it occurs. ``LIST_OVERRUN`` is set in the cycle in which its read ends.
+Events arrive through a crossing. ``FRAME_DONE`` and ``RETIRED`` are set at most 3 ``clk`` and 3 ``pclk`` cycles after the start of the core cycle in which the frame closes or the gate is retired, which is 86 ns at 115.2 and 50 MHz. A frame closed at a disabling commit's acknowledge closes in the cycle after the acknowledge, so its ``FRAME_DONE`` is set at most 4 ``clk`` and 3 ``pclk`` cycles (95 ns) after the start of the cycle of the acknowledge. ``COMMIT_DONE`` waits for the whole commit handshake. For a commit with ``ENABLE`` 1 it is set at most 6 ``clk`` and 6 ``pclk`` cycles (172 ns) after the start of the cycle in which extraction enters the marked gate, and for a commit with ``ENABLE`` 0 at most 5 ``clk`` and 6 ``pclk`` cycles (163 ns) after the start of the cycle of its acknowledge: the first cycle in which the pipeline is empty or, while the block is disabled, the cycle after the core accepts the commit. An event that comes less than 6 ``clk`` and 6 ``pclk`` cycles after one of its kind waits for that one's crossing, and it is then set at most 8 ``clk`` and 9 ``pclk`` cycles after the start of the cycle in which it occurs, for a frame the cycle in which it closes. ``LIST_OVERRUN`` is set in the cycle in which its read ends.
 
 Requests that meet
 ==================

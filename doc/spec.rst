@@ -199,7 +199,7 @@ Gate table and frame snapshot
 
 The gate table has sixteen entries, one per buffer slot. In the gate-done cycle (136) the resolver side writes the entry of the gate's slot with the gate index (16 bits), frame number (16), gate number in frame (10), noise estimate (14), target count (4), first sequence (W in that cycle) and the load mark. Extraction enters each gate from its entry and consumes it. Every gate therefore passes extraction in order, with or without targets, and brings its load mark there. The peak stage holds a gate's noise estimate only while that gate is scored, so the header takes the estimate from the entry. An entry is written again sixteen gates later, when extraction has finished or retired its gate.
 
-When gate done occurs for a gate whose frame number differs from that of the previous gate done, the previous frame is closed. ``FRAME_NUMBER``, ``FRAME_START`` (sequence of its first descriptor, or W at its close if it has none) and ``FRAME_COUNT`` (number of its descriptors) are updated, and a ``FRAME_DONE`` event is raised. The frame before a disabling load is closed when that disabling commit is acknowledged. A frame closed at a disabling commit's acknowledge is not closed again, so the first gate done after a new enabling commit closes nothing. A frame in which no gate completes is never closed. Before the first frame closes, the three registers read 0.
+When gate done occurs for a gate whose frame number differs from that of the previous gate done, the previous frame is closed. ``FRAME_NUMBER``, ``FRAME_START`` (sequence of its first descriptor, or W at its close if it has none) and ``FRAME_COUNT`` (number of its descriptors) are updated, and a ``FRAME_DONE`` event is raised. The frame before a disabling load is closed in the cycle after that disabling commit is acknowledged. A frame closed at a disabling commit's acknowledge is not closed again, so the first gate done after a new enabling commit closes nothing. A frame in which no gate completes is never closed. Before the first frame closes, the three registers read 0.
 
 Resolver
 ========

@@ -65,6 +65,10 @@ event had five ``pclk`` edges between, where the count allows a loss up to the s
 probe met the first overwritten entry after 550 descriptors, 69 gates, because the host's pairs take a little longer
 than 200 ns on average.
 
+The read-wait rule above for clock periods other than 115.2 and 50 MHz, the ``FRAME_DONE`` bound of a frame closed at a
+disabling acknowledge and the ``COMMIT_DONE`` bound of a commit with ``ENABLE`` 1 were wrong; ``runs/30`` gives the
+count and the runs behind the figures that replaced them.
+
 The placement of the release
 ----------------------------
 

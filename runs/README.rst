@@ -276,3 +276,12 @@ Each row is a run that reached a stage and decided something. Slack is at the sl
      -
      -
      -
+   * - ``30-read-waits-and-event-delays-at-other-clocks.rst``
+     - ``9105a6a``
+     - a one-off probe bench of the RTL at 38 clock pairs for the read-wait rule and the event delays that the documents now state
+     -
+     -
+     -
+     -
+     -
+     -
