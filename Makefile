@@ -461,6 +461,7 @@ CI_STEPS := \
 	bad-unit-gate-info:bad-unit-gate-info \
 	bad-unit-input:bad-unit-input \
 	bad-snapshot:bad-snapshot \
+	bad-list-high:bad-list-high \
 	correlation-case:correlation-case \
 	bad-correlation:bad-correlation \
 	antenna-gap-case:antenna-gap-case \

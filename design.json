@@ -66,7 +66,8 @@
       "+test=host",
       "+test=stall",
       "+test=random",
-      "+test=snapshot"
+      "+test=snapshot",
+      "+test=list_reset"
     ]
   },
   "spec": "doc/spec.rst",

@@ -214,6 +214,42 @@ def apb_reset():
     return case
 
 
+def list_reset():
+    case = Case("list_reset", 1313, "LIST_HI and LIST_SEQ cleared by presetn while the core side keeps "
+                "the result of the last list read")
+    config = Config(enable=1, mag_shift=1, threshold=40, tx_off=(0, 23, 61, 97), guard_off=(11, 0, 0, 0))
+    case.power_up()
+    sof = case.configure(FIRST_ACCESS, config)
+    case.until(sof)
+    frame(case, config, [3, 5, 4])
+    end = case.now
+    case.idle(400)
+    start = status_reads(case, end + 300, (FRAME_NUMBER, FRAME_START, FRAME_COUNT, WRITE_SEQ))
+
+    # Latch a descriptor of the second gate, whose buffer slot sets bits 47:32, then reset the APB side
+    first = case.planned[0]
+    case.write(start + 20, LIST_SEQ, first)
+    expect_error(case, case.read(start + 40, LIST_LO, note="entry %d before presetn" % first), 0)
+    high = case.read(start + 80, LIST_HI, note="entry %d high before presetn" % first)
+    after = case.apb_reset(start + 120, 6)
+    expect_read(case, case.read(after, LIST_HI, note="list high after presetn"), 0)
+    expect_read(case, case.read(start + 160, LIST_SEQ, note="list sequence after presetn"), 0)
+
+    # Latch again after the reset, from the newest entry
+    newest = sum(case.planned) - 1
+    case.write(start + 200, LIST_SEQ, newest)
+    expect_error(case, case.read(start + 220, LIST_LO, note="newest entry after presetn"), 0)
+    case.read(start + 260, LIST_HI, note="newest entry high after presetn")
+
+    def high_latched(model):
+        if model.ops[case.ops.index(high)].result_data == 0:
+            raise RuntimeError("%s: %s reads 0, so the read after presetn cannot tell a kept value from "
+                               "the reset value" % (case.name, high.note))
+    case.checks.append(high_latched)
+    case.finish(100)
+    return case
+
+
 def frames():
     case = Case("frames", 505, "in_sof in mid-gate with the gate index reused, stray beats while "
                 "disabled and while an enable waits, one-gate and five-gate frames back to back")
@@ -762,4 +798,5 @@ def snapshot():
     return case
 
 
-ALL = [workload, backpressure, core_reset, apb_reset, frames, resolver, commit, host, stall, random_case, snapshot]
+ALL = [workload, backpressure, core_reset, apb_reset, frames, resolver, commit, host, stall, random_case, snapshot,
+       list_reset]

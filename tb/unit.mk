@@ -59,7 +59,7 @@ define unit_mutate
 	@diff rtl/$(2) $(UNIT_DIR)/$(1)/$(2) || true
 endef
 
-.PHONY: unit unit-spectra-buffer unit-gate-info unit-input bad-unit-gate-info bad-unit-input bad-snapshot
+.PHONY: unit unit-spectra-buffer unit-gate-info unit-input bad-unit-gate-info bad-unit-input bad-snapshot bad-list-high
 
 unit: unit-spectra-buffer unit-gate-info unit-input
 
@@ -100,3 +100,12 @@ bad-snapshot:
 	$(call unit_mutate,bad_snapshot,ddm_apb.sv,'s/^      snapshot_staged <= commit_staged;$$/    end\n    if (!status_accept) begin\n      snapshot_staged <= commit_staged;/')
 	$(call unit_build,bad_snapshot,ddm_tb,$(BENCH_MODELS) $(BAD_SNAPSHOT_RTL) tb/ddm_tb.sv,-Wno-lint -Wno-style -DFUNCTIONAL)
 	$(call unit_catch,bad_snapshot,ddm_tb,+test=snapshot,outside the set)
+
+# Latch LIST_HI in every cycle but the one of a good LIST_LO read, so that it follows the core's held
+# result word, and run the full bench's list_reset case on it: after presetn LIST_HI must read 0
+BAD_LIST_HIGH_RTL = $(filter-out rtl/ddm_apb.sv,$(RTL_FILES)) $(UNIT_DIR)/bad_list_high/ddm_apb.sv
+
+bad-list-high:
+	$(call unit_mutate,bad_list_high,ddm_apb.sv,'s/^      if (list_good) begin$$/      if (!(list_good)) begin/')
+	$(call unit_build,bad_list_high,ddm_tb,$(BENCH_MODELS) $(BAD_LIST_HIGH_RTL) tb/ddm_tb.sv,-Wno-lint -Wno-style -DFUNCTIONAL)
+	$(call unit_catch,bad_list_high,ddm_tb,+test=list_reset,address 048 read expected 00000000)
