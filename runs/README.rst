@@ -285,3 +285,12 @@ Each row is a run that reached a stage and decided something. Slack is at the sl
      -
      -
      -
+   * - ``31-list-high-after-apb-reset.rst``
+     - ``dee8b4b``
+     - bench, mutants, and the ``list_reset`` run on a hand-made copy of a fault of ``LIST_HI``
+     -
+     -
+     -
+     -
+     -
+     -
